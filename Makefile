@@ -124,6 +124,11 @@ clock_report: $(BUILD)/7_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
+# ROUTE_WITH_VIOLATIONS=1 keeps global-route overflow and detailed-route
+# violations, so that a first pass reaches the GDS and sign-off
+ROUTE_WITH_VIOLATIONS ?= 0
+export ROUTE_WITH_VIOLATIONS
+
 CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTE     := flow/timing_corners.tcl $(SDC)
 SPEF      := $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef)
@@ -131,16 +136,16 @@ VIEWS     := $(BUILD)/views/urchin_otx.lef \
              $(foreach corner,$(CORNERS),$(BUILD)/views/urchin_otx_$(corner).lib) \
              $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
 
-.PHONY: global_route detail_route finish views gds all
+.PHONY: global_route detail_route finish views gds all final_checks
 
 $(BUILD)/global_route.stamp: $(BUILD)/7_cts.odb FORCE
-	@$(STAMP) $@ "" $< flow/global_route.tcl $(ROUTE)
+	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/global_route.tcl $(ROUTE)
 
 $(BUILD)/8_global_route.odb: $(BUILD)/global_route.stamp
 	$(call openroad,8_global_route,flow/global_route.tcl)
 
 $(BUILD)/detail_route.stamp: $(BUILD)/8_global_route.odb FORCE
-	@$(STAMP) $@ "" $< flow/detail_route.tcl
+	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/detail_route.tcl
 
 $(BUILD)/9_detail_route.odb: $(BUILD)/detail_route.stamp
 	$(call openroad,9_detail_route,flow/detail_route.tcl)
@@ -220,6 +225,15 @@ checks: $(BUILD)/6_detail_place.odb
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --database $(BUILD)/6_detail_place.odb
 	python3 scripts/scan_shift.py --database $(BUILD)/6_detail_place.odb
+
+# The same on the final database, with its floorplan and the room left for
+# the rounding change at the slow corner's extracted parasitics
+final_checks: $(BUILD)/final.odb
+	python3 scripts/reset_xcheck.py --database $(BUILD)/final.odb
+	python3 scripts/scan_shift.py --database $(BUILD)/final.odb
+	openroad -python -no_splash scripts/check_floorplan.py --db $(BUILD)/final.odb --config flow/config.mk
+	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final_ss_100C_1v60.spef \
+	    openroad -no_splash -exit -threads $(THREADS) scripts/eco_room.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -499,3 +499,28 @@ with round-half-even rounding. To keep it possible, the pre-equalizer's
 output stage has at least 3 ns of setup slack at the slow corner, placement
 density within 60 um of its registers stays at or below 60%, its clock leaf
 nets have room for four more sinks, and its scan chain stays local.
+
+9 Implementation baseline
+=========================
+
+9.1 RTL freeze
+--------------
+
+The RTL is frozen with the content of commit dd76ba7. Synthesized at an IFFT
+word width of 13 bits, it maps to 87,781 cells of 615,922 um2 (ten macros
+of 2,563,907 um2 besides). With each flip-flop counted at the size of its
+scan twin, the cells take 682,842 um2, and 46% utilization then gives a die
+of 2,514.36 x 1,797.92 um with the keep-out from (1,885.54, 598.40). That
+outline is fixed from here on. An RTL change after the freeze needs a
+reason from a report, a review or a failing test, and is made as a patch
+with its own sign-off, as section 8 describes for the rounding change.
+
+9.2 Sign-off timing
+-------------------
+
+The block has one level and no hardened partitions, so flat timing of the
+final netlist with its extracted parasitics is the sign-off timing. Both
+modes are timed at ss 1.60 V 100 C with maximum RC and at ff 1.95 V -40 C
+with minimum RC, with 5% OCV. The macros have a typical view only, read at
+both corners with 10% derate each way, so every figure on a macro path is
+an estimate.

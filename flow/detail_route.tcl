@@ -5,6 +5,11 @@
 # Rounds of diode repair and rerouting after the first route
 set antenna_rounds 2
 
+# A first pass keeps its violations, stops after a few router passes and
+# makes no diode rounds, since each round is another full route
+set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
+set first_pass_iterations 4
+
 read_db build/flow/8_global_route.odb
 file mkdir build/flow/reports
 
@@ -16,6 +21,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set route_args {
     -output_drc build/flow/reports/detail_route_drc.rpt
     -drc_report_iter_step 5 -verbose 1
+}
+if {$keep_violations} {
+    lappend route_args -droute_end_iter $first_pass_iterations
+    set antenna_rounds 0
 }
 
 # ----------------------------------------------------------------------------
@@ -75,7 +84,7 @@ puts "Detailed route: $violations DRC violations, $antennas antenna violations, 
 
 # A failed route is kept under its own name for the DRC viewer, so that
 # make does not take it for a finished stage
-if {$violations > 0 || $antennas > 0 || !$routed} {
+if {!$keep_violations && ($violations > 0 || $antennas > 0 || !$routed)} {
     write_db build/flow/9_detail_route_failed.odb
     error "detailed route is not clean"
 }

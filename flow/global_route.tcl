@@ -8,6 +8,10 @@ set met2_adjustment 0.35
 set met3_adjustment 0.10
 set met4_adjustment 0.10
 
+# A first pass may keep overflow and route violations, so that the later
+# stages and sign-off can run while the floorplan is still being closed
+set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
+
 # Repair margins in ns and percent
 set setup_margin    0.0
 set hold_margin     0.05
@@ -35,7 +39,42 @@ set_global_routing_layer_adjustment met4 $met4_adjustment
 
 # Without -allow_congestion the router stops the stage on any overflow, and
 # the report holds the congested tiles for the DRC viewer
-global_route -verbose -congestion_report_file build/flow/reports/congestion.rpt
+set route_args {-congestion_iterations 10 -verbose}
+if {$keep_violations} {
+    lappend route_args -allow_congestion
+}
+
+# On an overflowing design the router drops the clock trunks' double width
+# and spacing one net at a time, and restarts its congestion iterations
+# after each (GRT-0273). With 413 trunk nets that ran for hours, so a pass
+# that keeps overflow routes the trunks at the default rule from the start.
+if {$keep_violations} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+global_route {*}$route_args -congestion_report_file build/flow/reports/congestion.rpt
+
+# Nets whose cells moved are routed again. With overflow kept, the
+# incremental router stopped on an edge inside a macro (GRT-0229), so the
+# whole design is routed again instead.
+#
+# Repair buffers long wires along their routes, and a route across a macro
+# or the band above the turned macros leaves such a buffer up to 250 um
+# from the nearest row, beyond the placer's default reach.
+proc route_again {report} {
+    global keep_violations route_args
+    if {$keep_violations} {
+        detailed_placement -max_displacement {1000 200}
+        global_route {*}$route_args -congestion_report_file $report
+        return
+    }
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -congestion_report_file $report
+}
 
 estimate_parasitics -global_routing
 puts "Before repair"
@@ -49,10 +88,7 @@ report_worst_slack -min
 # Repair reroutes the nets that it changes as it goes. The placer then
 # legalizes the new cells, and only the nets that it moved are routed again.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
+route_again build/flow/reports/congestion_repair_design.rpt
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -61,10 +97,7 @@ global_route -end_incremental -congestion_report_file build/flow/reports/congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_timing.rpt
+route_again build/flow/reports/congestion_repair_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -73,13 +106,21 @@ global_route -end_incremental -congestion_report_file build/flow/reports/congest
 # Diodes go in last, since timing repair rebuffers nets and would leave
 # earlier ones on the wrong wires. The margin covers the longer wires that
 # detailed routing makes of the guides.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+#
+# On a route that crosses macros, repair could not legalize five of its
+# diodes (DPL-0036), so a pass that keeps overflow leaves the antennas to
+# the checks after detailed routing.
+if {!$keep_violations} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 check_antennas -report_file build/flow/reports/global_route_antennas.rpt
 check_placement -verbose
 
 # An empty incremental pass stops the stage if the diodes left any overflow
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_antennas.rpt
+if {!$keep_violations} {
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file build/flow/reports/congestion_antennas.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Reports

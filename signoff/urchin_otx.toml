@@ -5,6 +5,10 @@
 include = "signoff/urchin_otx.limits.toml"
 design  = "design.json"
 
+# A flat block of about 95,000 cells and ten macros takes several times the
+# tools' default time-outs in extraction, gate-level simulation and the decks
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/final.odb"
