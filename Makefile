@@ -136,7 +136,7 @@ VIEWS     := $(BUILD)/views/urchin_otx.lef \
              $(foreach corner,$(CORNERS),$(BUILD)/views/urchin_otx_$(corner).lib) \
              $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
 
-.PHONY: global_route detail_route finish views gds all final_checks
+.PHONY: global_route detail_route finish views gds all final_checks routed_image
 
 $(BUILD)/global_route.stamp: $(BUILD)/7_cts.odb FORCE
 	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/global_route.tcl $(ROUTE)
@@ -187,7 +187,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 finish: $(BUILD)/final.odb
 views:  $(VIEWS)
 gds:    $(BUILD)/final.gds
-all:    place finish views gds
+all:    place finish views gds routed_image
 
 # ----------------------------------------------------------------------------
 # Picture and estimates
@@ -196,7 +196,12 @@ all:    place finish views gds
 $(BUILD)/placement.png: $(BUILD)/6_detail_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(LOGS)/image.log flow/image.tcl > /dev/null
 
+$(BUILD)/routed.png: $(BUILD)/final.odb flow/image.tcl
+	IMAGE_DATABASE=$(BUILD)/final.odb IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit -log $(LOGS)/routed_image.log flow/image.tcl > /dev/null
+
 image: $(BUILD)/placement.png
+routed_image: $(BUILD)/routed.png
 
 congestion: $(BUILD)/6_detail_place.odb
 	$(call openroad,congestion,flow/congestion.tcl)

@@ -5,10 +5,11 @@
 # Rounds of diode repair and rerouting after the first route
 set antenna_rounds 2
 
-# A first pass keeps its violations, stops after a few router passes and
-# makes no diode rounds, since each round is another full route
+# A first pass keeps its violations, stops after the router's first pass
+# and makes no diode rounds. On the overflowing first placement that pass
+# alone had not ended after 40 minutes at 8 threads.
 set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
-set first_pass_iterations 4
+set first_pass_iterations 1
 
 read_db build/flow/8_global_route.odb
 file mkdir build/flow/reports

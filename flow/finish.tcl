@@ -29,6 +29,15 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# The tree's pad buffers and their nets share a name stem, and a numbered
+# net can end up with the same name as a numbered buffer. Verilog readers
+# refuse a netlist where a net and an instance share a name.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 # Both are written ahead of extraction, which drops the router's patches
 write_db build/flow/final.odb
 

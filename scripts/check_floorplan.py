@@ -239,7 +239,7 @@ def check_utilization(design):
     for instance in design.block.getInsts():
         master = instance.getMaster()
         if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL") \
-                or master.getType().startswith("ENDCAP"):
+                or master.getType().startswith("ENDCAP") or master.getName().startswith("sky130_fd_sc_hd__decap_"):
             continue
         cell_area += master.getWidth() * master.getHeight() / design.dbu ** 2
     free = area(design.core)
@@ -443,14 +443,29 @@ def check_capture(design):
 
 
 def wire_layers(wire):
+    # Layers with a wire segment or patch. A path that starts at a cell pin
+    # on li1 and leaves it by a via at once is pin access, not a route there.
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layers = set()
+    layer = None
+    last = None
     operation = decoder.next()
     while operation != odb.dbWireDecoder.END_DECODE:
         if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
                          odb.dbWireDecoder.VWIRE):
-            layers.add(decoder.getLayer().getName())
+            layer = decoder.getLayer()
+            last = None
+        elif operation in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(decoder.getPoint()[:2])
+            if last is not None and point != last:
+                layers.add(layer.getName())
+            last = point
+        elif operation in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if operation == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            layer = via.getTopLayer() if layer.getName() == via.getBottomLayer().getName() else via.getBottomLayer()
+        elif operation == odb.dbWireDecoder.RECT:
+            layers.add(layer.getName())
         operation = decoder.next()
     return layers
 
@@ -696,7 +711,9 @@ def spoil_capture(design):
 
 def spoil_wire(design):
     net = next(net for net in design.block.getNets()
-               if net.getSigType() == "SIGNAL" and net.getWire() is None and net.getITerms())
+               if net.getSigType() == "SIGNAL" and net.getITerms())
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)

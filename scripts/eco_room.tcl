@@ -41,6 +41,12 @@ if {[llength $stage] == 0} {
 # Setup slack, clock leaf and chain neighbours per register
 # ----------------------------------------------------------------------------
 
+# Hold and repair buffers can sit between neighbours, so both directions
+# are followed through them
+proc is_repeater {inst} {
+    return [regexp {__(buf|dlygate|dlymetal|clkbuf)} [[$inst getMaster] getName]]
+}
+
 proc driver_of {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -48,7 +54,11 @@ proc driver_of {iterm} {
     }
     foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
-            return [[$other getInst] getName]
+            set inst [$other getInst]
+            if {[is_repeater $inst]} {
+                return [driver_of [$inst findITerm A]]
+            }
+            return [$inst getName]
         }
     }
     foreach bterm [$net getBTerms] {
@@ -57,20 +67,33 @@ proc driver_of {iterm} {
     return "-"
 }
 
-proc scan_loads_of {iterm} {
-    set net [$iterm getNet]
+proc scan_loads {net} {
     set loads {}
-    if {$net eq "NULL"} {
-        return "-"
-    }
     foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[$other isOutputSignal]} {
+            continue
+        }
         if {[[$other getMTerm] getName] eq "SCD"} {
-            lappend loads [[$other getInst] getName]
+            lappend loads [$inst getName]
+        } elseif {[is_repeater $inst]} {
+            lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+        } elseif {[string match scan_out_gate_* [$inst getName]]} {
+            lappend loads [$inst getName]
         }
     }
     foreach bterm [$net getBTerms] {
         lappend loads [$bterm getName]
     }
+    return $loads
+}
+
+proc scan_loads_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return "-"
+    }
+    set loads [scan_loads $net]
     return [expr {[llength $loads] ? [join $loads ,] : "-"}]
 }
 

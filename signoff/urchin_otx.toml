@@ -114,8 +114,8 @@ reason = "output FIFO words and headers, read only behind the synchronized write
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx_sample*count_gray"]
-reason = "symbol-time count into the core domain, Gray coded"
+from   = ["u_tx_sample*count_gray", "u_tx_sample.count[31]"]
+reason = "symbol-time count into the core domain, Gray coded. A Gray code's top bit equals the binary count's, and synthesis keeps one register for both, so the top synchronizer is fed from count[31]"
 
 [[crossing]]
 scheme = "synchroniser"
