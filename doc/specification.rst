@@ -454,9 +454,12 @@ between units passes through a channel or a band at the core edge. The odd
 coefficient macro therefore sits flush with the north edge and faces its
 data pins south, into a channel over the bit-loading macro's tie-off edge,
 and the control and status pins sit over the channel east of the west
-column. The turned output-buffer macros stand as close to the north edge as
-the strap pitch allows, and the band above them has no rows, because logic
-strung along such a band fills the only tracks past the macros.
+column. The turned output-buffer macros stand on the strap pitch at least
+20 um below the north edge. The band above them is the only route across the
+north of the block between the parser and the output buffer, so it has no
+rows and takes no cells. From the timing-driven placement on, every gap of up
+to 90 um between macros is held at 30% placement density, so that it keeps
+its tracks for the data pins' nets and for routes past the macros.
 
 6 Power grid
 ============

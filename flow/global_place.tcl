@@ -101,6 +101,43 @@ foreach box $stage_boxes {
 }
 
 # ----------------------------------------------------------------------------
+# Channel density
+# ----------------------------------------------------------------------------
+
+# Gaps of up to 90 um between macros carry the data pins' nets and every
+# route past the macros, yet placement filled them to almost 40% with logic.
+# From here on they are held at 30%, so that logic moves out to the open
+# core. Their capture registers are fixed by now and stay, and detailed
+# placement removes these blockages with the others.
+set channel_density 30
+set narrow [expr {90 * $dbu}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+foreach a $macros {
+    foreach b $macros {
+        if {$a eq $b} {
+            continue
+        }
+        set x_overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+        set y_overlap [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+        set region {}
+        if {$y_overlap > 0 && [$b xMin] >= [$a xMax] && [$b xMin] - [$a xMax] <= $narrow} {
+            set region [list [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]
+        }
+        if {$x_overlap > 0 && [$b yMin] >= [$a yMax] && [$b yMin] - [$a yMax] <= $narrow} {
+            set region [list [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]
+        }
+        if {$region ne ""} {
+            create_blockage -max_density $channel_density -region [lmap value $region {expr {$value / double($dbu)}}]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 

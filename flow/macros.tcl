@@ -90,17 +90,20 @@ place_sram u_coef_ram_odd  MY    $x0 $coef_odd_y
 # The first half of the buffer (macros 0 and 1) sits in the north-east
 # corner above the window unit, data edges facing a channel that drops to
 # the transmit pins. The second half (macros 2 and 3) is turned, its data
-# edges sharing a channel that opens south towards the IFFT. They stand as
-# close to the north edge as the strap pitch allows, and the band left above
-# them takes no cells. Logic strung along a wider band there filled the
-# tracks that the parser and window unit need, and global routing then
-# crossed the macros.
+# edges sharing a channel that opens south towards the IFFT. They stand on
+# the strap pitch at least 20 um below the north edge, and the band left
+# above them takes no cells. That band is the only way across the north of the block
+# between the parser, the shared data channel and the channel east of
+# macro 3. Flush with the edge, where the strap pitch put them on the
+# present outline, the window unit's nets crossed macro 3 instead. Logic
+# strung along a wider band filled the same tracks.
 set obuf_top_y    [expr {$y1 - $long_h}]
 set obuf_lower_y  [align_top [expr {$obuf_top_y - $channel - $long_h}] $long_h down]
 set obuf_east_x   [expr {$x1 - $long_w}]
 set turned_east_x [expr {$obuf_east_x - $channel - $long_h}]
 set turned_west_x [expr {$turned_east_x - $channel - $long_h}]
-set turned_y      [on_strap_pitch [expr {$y1 - $long_w}] down]
+set corridor      20.0
+set turned_y      [on_strap_pitch [expr {$y1 - $long_w - $corridor}] down]
 
 place_sram u_obuf_ram0 R0    $obuf_east_x   $obuf_top_y
 place_sram u_obuf_ram1 MX    $obuf_east_x   $obuf_lower_y
