@@ -100,17 +100,19 @@ is the top-level testbench run ``+test=NAME``.
      - medium
      - Data edges face channels of at least 60 um; tie-off edges go back to
        back (specification 5).
-     - Global route with zero overflow, not yet reached: 19,608 overflowed
-       edges in run P5, most where nets cross a macro because the channels
-       around it are full (runs P2-GR to P5); CI floorplan check of channel
-       widths (60 um at the narrowest in run P5)
+     - Global route with zero overflow, not yet reached: 25,405 overflowed
+       edges with the clock trees in run R1, and an estimate of 16,339
+       without them in run P7b (runs P2-GR to P7b, R1); CI floorplan check
+       of channel widths (60 um at the narrowest in run R1)
    * - R10
      - A capture register 150 um from a macro data pin loads the pin with
        about 33 fF against a Liberty limit of 27.6 fF.
      - medium
      - Capture register within 100 um of wire (specification 3).
-     - CI floorplan check of the distance (25.4 um at most in run P5);
-       sign-off capacitance check (not yet run)
+     - CI floorplan check of the distance (25.3 um at most in run R1);
+       sign-off capacitance check in run R1: no SRAM data pin over its
+       limit (the six pins over capacitance are cell outputs in the window
+       unit, the walker and the IFFT)
    * - S1
      - A grant dropped as late leaves its coded bits in the stream, and an
        underrun discards up to the grant's total, taking the bits of its

@@ -5,9 +5,10 @@
 # Rounds of diode repair and rerouting after the first route
 set antenna_rounds 2
 
-# A first pass keeps its violations, stops after the router's first pass
-# and makes no diode rounds. On the overflowing first placement that pass
-# alone had not ended after 40 minutes at 8 threads.
+# A first pass keeps its violations, stops after the router's first two
+# passes (iterations 0 and 1) and makes no diode rounds. On the overflowing
+# first placement, a run of four passes at 8 threads was still in its first
+# after 40 minutes.
 set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
 set first_pass_iterations 1
 

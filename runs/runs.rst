@@ -128,3 +128,43 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - 94,747
      - c6_clock_tree.rst
+   * - P7a
+     - f98d376 + change
+     - detailed placement, global route estimate
+     - +0.18
+     - n/a
+     - n/a
+     - 18,151
+     - not run
+     - n/a
+     - p7_channels.rst
+   * - P7b
+     - b2c4f50
+     - detailed placement, global route estimate
+     - +0.02
+     - n/a
+     - n/a
+     - 16,339
+     - not run
+     - n/a
+     - p7_channels.rst
+   * - R1-GR
+     - 34be294
+     - global route stage with overflow kept, repair (global-route parasitics)
+     - -0.61
+     - -1.67
+     - -0.05
+     - 25,405
+     - not run
+     - 95,224
+     - r1_first_route.rst
+   * - R1
+     - 34be294
+     - detailed route (two passes), GDS, full sign-off run (extracted)
+     - -0.481
+     - -2.95
+     - -0.048 (ff)
+     - 25,405
+     - 26,416
+     - 95,428
+     - r1_first_route.rst

@@ -9,52 +9,74 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Placed layout, run P6](runs/placement.png)
+![Routed layout, run R1](runs/routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the figure
 measured so far, with the run that measured it. Runs are listed in
-runs/runs.rst.
+runs/runs.rst. Run R1 is the first routed pass, whose route is not
+finished, and its sign-off run failed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, symbol_cycles | at most 1,024 | 1,024 | bench, workload |
-| Latency, latency_cycles | at most 2,150 | 2,085 (2,095 in lead_high) | bench, workload |
-| Bench runs | all pass | 11 of 11 | signoff --only design,bench |
-| Coverage | 90% lines and branches | 96.7% lines, 93.9% branches | signoff --only coverage |
-| Mutants | 85% of 30 ('all'), 14 of 20 (control) | 25 of 30, 16 of 20 (open) | signoff --only mutants |
-| Cells | about 40,000 | 87,781 synthesized, 91,311 placed, 94,747 with clock trees (open) | P6, C6 |
-| Setup at ss 1.60 V 100 C | met | +0.122 ns after the clock trees, placement parasitics | C6 |
-| Placed utilization | 46% at start | 46% at floorplan, 48.3% placed | P6 |
-| Global-route overflow | zero | 19,250 before the clock trees (open) | P6 |
-| Hold at ss and ff | met | +0.181 ns at ss, +0.026 ns at ff, placement parasitics | C6 |
-| SRAM capture lateness | at most 0.10 ns | 0.027 ns at ss | C6 |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Throughput, symbol_cycles | at most 1,024 | 1,024 | R1 sign-off, bench |
+| Latency, latency_cycles | at most 2,150 | 2,085 (2,095 in lead_high) | R1 sign-off, bench |
+| Bench runs | all pass | 15 of 15 items, on RTL; gate-level 22 of 22 | R1 sign-off |
+| Coverage | 90% lines and branches | 96.7% lines, 93.9% branches | R1 sign-off |
+| Mutants | 85% of 30 ('all'), 70% of 20 (control) | 25 of 30, 16 of 20 (open) | R1 sign-off |
+| Cells | about 40,000 | 87,781 synthesized, 95,428 placed after routing (open) | R1 sign-off |
+| Placed utilization | 46% at start | 46% at floorplan, 53.0% routed | R1, floorplan check |
+| Global-route overflow | zero | 25,405 with clock trees (R1); 16,339 estimate without (P7b) (open) | R1, P7b |
+| Routing, DRC, LVS, antennas | clean | 32,628 router markers, 26,416 DRC markers, 2,828 shorts, 784 antenna nets (open) | R1 sign-off |
+| Setup at ss 1.60 V 100 C | met | -0.481 ns, 15 endpoints (open) | R1 sign-off |
+| Hold at ss and ff | met | +0.110 ns at ss, -0.048 ns at ff (open) | R1 sign-off |
+| Slew and capacitance | Liberty and SDC limits | 423 pins over slew, 6 over capacitance at ss (open) | R1 sign-off |
+| SRAM capture lateness | at most 0.10 ns | 0.027 ns at ss, placement parasitics | C6 |
+| Static IR drop | 3% per rail | 0.93% (16.8 mV) at 153.6 mW | R1 sign-off |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.43 ns, 41.8%, every leaf | R1, ECO room report |
 
 ## Status
 
-Figures are from commit 435e572, whose flow files made runs P6 and C6. The
-design is not signed off: no run of `signoff run signoff/urchin_otx.toml`
-has been made in full, and the block has not been routed.
+The RTL is frozen with the content of commit dd76ba7 (specification 9.1):
+87,781 cells and 615,922 um2 synthesized, and an outline of 2,514.36 x
+1,797.92 um at 46% utilization. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. The block has one level,
+so flat timing is the sign-off timing.
+
+The design is not signed off. Run R1 (commit 34be294, records in
+runs/r1_first_route.rst) routed the full design to a GDS with
+ROUTE_WITH_VIOLATIONS=1, since its global route overflows, and one full
+run of `signoff run signoff/urchin_otx.toml` in both modes then ended in
+SIGNOFF FAIL: 21 checks passed, and crossings, routing, antenna, drc, lvs,
+slack and electrical failed, with mutants open. The crossings failure was a
+missing entry for the symbol-time count's top bit and passes since
+(`--only crossings`, 9 of 9). The other failures stand in signoff/pending
+with their figures. The floorplan of run P7b (commit b2c4f50), which CI places, has been
+placed but not routed.
 
 Closed: the specification, the reference model and its generated cases,
-the full RTL at an IFFT word width of 13 bits, the self-checking testbench
-(11 runs), coverage, placement on the designed floorplan with setup within
-5% of the period at the slow corner, clock trees with every SRAM clock pin
-on its capture registers' gate, the four-state reset check on the RTL and
-on the placed netlist, and the scan shift simulation through all nine
-chains of the placed netlist.
+the full RTL at an IFFT word width of 13 bits, the self-checking testbench,
+coverage in CI, RTL freeze, equivalence of the final netlist to the
+synthesized one and to the RTL, gate-level simulation of the final netlist,
+clock trees with every SRAM clock pin on its capture registers' gate, pin
+access at every macro pin in use, the power grid and its static IR drop,
+and, on the final database of R1, the four-state reset check, the scan
+shift through all nine chains, the floorplan check and the room for the
+rounding change.
 
-Open, each listed in signoff/pending or below:
+Open, each listed in signoff/pending:
 
-- Routing: global routing of placement P6 still overflows on 19,250 track
-  edges, most of them where nets cross a macro because the channels around
-  it are full (runs/p3_floorplan.rst). The global-route stage stops on any
-  overflow, so detailed routing, GDS, extraction, sign-off timing, power
-  and IR have not been run. The route, finish and GDS stages are written
-  but have run only on test copies of a placed database.
+- Routing: the global route overflows on 25,405 edges with the clock trees
+  in place. Demand exceeds supply in every channel and region, not only
+  where nets cross macros, at 54.6% of all met1 to met4 capacity with 2.2
+  times the planned cells. Detailed routing, DRC, LVS and antennas fail
+  from that cause. Run P7b frees the band above the turned output-buffer
+  macros and holds the narrow channels at 30% density, which lowers the
+  estimate to 16,339.
+- Timing: setup -0.481 ns at ss and hold -0.048 ns at ff on the unfinished
+  route's parasitics, 423 pins over the slew limit, and the scan_out ports
+  without port buffers.
 - Mutants: 25 of 30 caught in the 'all' draw against 26. Four survivors
   change no output and one changes only when ctl_ready rises after a hold,
   which the interface leaves open. The tool's equivalence proof does not
@@ -64,10 +86,6 @@ Open, each listed in signoff/pending or below:
   locked limits set cells = 80000 as a ceiling of twice the plan, but the
   sign-off command reads that key as the planned size and allows 1.5 times
   it, so its size check holds the block to 120,000 cells instead of 60,000.
-  This stands as a pending row.
-- Timing: one IFFT twiddle ROM gate breaks the 1.0 ns slew limit (1.55 ns),
-  and the sts_ready input to the parser's clock-gate enable is the tightest
-  path once the tree is built (runs/c6_clock_tree.rst).
 
 ## Use
 
@@ -82,6 +100,9 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage under build/flow |
 | `make cts`, `make clock_report` | clock trees, and their skew and SRAM capture lateness at three corners |
 | `make global_route`, `make detail_route`, `make finish`, `make gds`, `make views` | routing, the final database with parasitics, the GDS and the hand-off views |
+| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in run R1: the route keeps its overflow and violations |
 | `make checks` | reset and scan simulations on the placed netlist |
+| `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
+| `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
 
 Build results go to build/, which is not kept in the repository.
