@@ -490,9 +490,9 @@ chain 8 in the sample domain, so no chain crosses a clock. Chains are stitched
 by placement, and none ends on a synchronizer's first stage. The scan ports
 stand in the RTL, with outputs driven low until insertion. After stitching,
 each chain end reaches its scan_out port through an AND gate that test_mode
-opens, so every scan_out stays low in functional operation, including the
-cycles after a reset, when the last flip-flop of a chain can hold an
-unknown value.
+opens and then a port buffer, so every scan_out stays low in functional
+operation, including the cycles after a reset, when the last flip-flop of a
+chain can hold an unknown value.
 
 8 Functional ECO provisions
 ===========================

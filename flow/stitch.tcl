@@ -132,6 +132,7 @@ proc remove_unloaded {inst} {
 # unknown data after reset, as the status queue's event words do, and only
 # the reset synchronizers' flops stay known whatever the data.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set core        [$block getCoreArea]
 
 # Clock gates keep test_mode on SCE
@@ -179,7 +180,16 @@ foreach chain $chains {
     $gate setPlacementStatus FIRM
     [$gate findITerm A] connect $from
     [$gate findITerm B] connect $test_mode
-    [$gate findITerm X] connect $port_net
+
+    # Every port has a buffer of its own, and the one that buffer_ports gave
+    # this port went with the tie cell, so the gate drives a new one
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain_index"]
+    set gated  [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+    $buffer setLocation [expr {$x + [$gate_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    [$gate findITerm X] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $port_net
 
     puts [format "Scan chain %d: %d flip-flops, ends on %s" $chain_index [llength $chain] [[lindex $chain end] getName]]
     incr chain_index
