@@ -136,7 +136,7 @@ VIEWS     := $(BUILD)/views/urchin_otx.lef \
              $(foreach corner,$(CORNERS),$(BUILD)/views/urchin_otx_$(corner).lib) \
              $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
 
-.PHONY: global_route detail_route finish views gds all final_checks routed_image
+.PHONY: global_route detail_route finish views gds all final_checks routed_image signoff
 
 $(BUILD)/global_route.stamp: $(BUILD)/7_cts.odb FORCE
 	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/global_route.tcl $(ROUTE)
@@ -239,6 +239,16 @@ final_checks: $(BUILD)/final.odb
 	openroad -python -no_splash scripts/check_floorplan.py --db $(BUILD)/final.odb --config flow/config.mk
 	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final_ss_100C_1v60.spef \
 	    openroad -no_splash -exit -threads $(THREADS) scripts/eco_room.tcl
+
+# Everything from a clean checkout to the GDS and views, the full sign-off
+# run, and the project's own checks on the final database. It takes hours,
+# so it runs outside CI. Every part runs, and the target fails if any did.
+signoff: all
+	@status=0; \
+	signoff run signoff/urchin_otx.toml || status=1; \
+	$(MAKE) final_checks || status=1; \
+	$(MAKE) clock_report || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

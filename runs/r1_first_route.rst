@@ -98,7 +98,8 @@ the macros that nets cross.
 
 `signoff run signoff/urchin_otx.toml --record` read the final database, the
 GDS and the synthesized netlist and ended in SIGNOFF FAIL. Its checks are
-listed below with the main figure of each.
+listed below with the main figure of each. The crossings entry and the
+pending rows were added after it.
 
 ===========  ======  ====================================================================
 Check        Result  Figure
@@ -132,6 +133,11 @@ constrained  pass    19 of 19
 exceptions   pass    3 of 3
 goals        pass    3 of 3
 ===========  ======  ====================================================================
+
+A second full run on the same database and GDS, with the configuration and
+pending rows of commit 6fe3dca, ended in SIGNOFF OPEN: every figure was
+the same, crossings passed, the record check found the figures within 2%
+of runs/signoff.csv, and every other failure stood on a pending row.
 
 Slack by mode and corner, from the run's figures:
 
@@ -202,8 +208,8 @@ found the symbol-time count's top synchronizer fed from count[31]: a Gray
 code's top bit equals the binary count's, and synthesis kept one register
 for both. The entry now names it, and `signoff run --only crossings`
 passes 9 of 9 on the same database. The scan_out ports need a buffer after
-their test_mode gates. That change and the floorplan of run P7b are for the
-next routed pass.
+their test_mode gates, which the stitching adds since commit e5dd472. That
+change and the floorplan of run P7b are for the next routed pass.
 
 6 Not checked
 =============

@@ -50,10 +50,11 @@ ROUTE_WITH_VIOLATIONS=1, since its global route overflows, and one full
 run of `signoff run signoff/urchin_otx.toml` in both modes then ended in
 SIGNOFF FAIL: 21 checks passed, and crossings, routing, antenna, drc, lvs,
 slack and electrical failed, with mutants open. The crossings failure was a
-missing entry for the symbol-time count's top bit and passes since
-(`--only crossings`, 9 of 9). The other failures stand in signoff/pending
-with their figures. The floorplan of run P7b (commit b2c4f50), which CI places, has been
-placed but not routed.
+missing entry for the symbol-time count's top bit. With that entry and the
+other failures on rows of signoff/pending with their figures, a second
+full run on the same database ended in SIGNOFF OPEN. The floorplan of run
+P7b (commit b2c4f50) and the scan_out port buffers (commit e5dd472) are
+placed by CI but have not been routed.
 
 Closed: the specification, the reference model and its generated cases,
 the full RTL at an IFFT word width of 13 bits, the self-checking testbench,
@@ -104,5 +105,6 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
+| `make signoff` | the whole flow, the full sign-off run and the checks on the final database, outside CI |
 
 Build results go to build/, which is not kept in the repository.
