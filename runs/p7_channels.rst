@@ -83,7 +83,32 @@ It gave the lowest overflow, but setup fell to -1.34 ns on an IFFT path
 that the change does not touch, and one run cannot tell the change from the
 new placement's scatter, so it was not kept.
 
-4 Not checked
+4 Clock trees and global route on P7b
+====================================
+
+Run P8-GR took the files of commit 7b6f204 (the P7b floorplan and the
+scan_out port buffers) through the clock trees and the global route stage
+with ROUTE_WITH_VIOLATIONS=1, in a separate build at eight threads. After
+the tree, setup was +0.02 ns and hold +0.05 ns on placement parasitics.
+The stage (1,056 s) ended as below, against R1's 25,405 edges.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            224890        156718           69.69%             6 /  1 / 7377
+   met2            267914        190384           71.06%             1 / 10 / 8991
+   met3            280456        138780           49.48%             5 /  1 / 2995
+   met4            188057         73264           38.96%             1 /  5 / 2569
+   Total           961317        559146           58.16%            13 / 17 / 21932
+
+Setup after repair on global-route parasitics was -0.49 ns (TNS -1.10),
+against -0.61 ns in R1. Hold was -0.59 ns, against -0.05 ns in R1: repair
+found 543 endpoints and could not mend them all (RSZ-0064), and the worst
+are scan inputs of u_obuf_ram3's capture registers, which are fixed beside
+the macro on its own clock leaf. That cause was not traced further. No
+detailed route was run on P8.
+
+5 Not checked
 =============
 
 No clock trees, global-route stage or detailed route were run on any P7

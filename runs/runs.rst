@@ -168,3 +168,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 26,416
      - 95,428
      - r1_first_route.rst
+   * - P8-GR
+     - 7b6f204
+     - P7b floorplan and scan_out buffers: clock trees, global route stage with overflow kept
+     - -0.49
+     - -1.10
+     - -0.59
+     - 21,932
+     - not run
+     - n/a
+     - p7_channels.rst

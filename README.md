@@ -27,7 +27,7 @@ finished, and its sign-off run failed.
 | Mutants | 85% of 30 ('all'), 70% of 20 (control) | 25 of 30, 16 of 20 (open) | R1 sign-off |
 | Cells | about 40,000 | 87,781 synthesized, 95,428 placed after routing (open) | R1 sign-off |
 | Placed utilization | 46% at start | 46% at floorplan, 53.0% routed | R1, floorplan check |
-| Global-route overflow | zero | 25,405 with clock trees (R1); 16,339 estimate without (P7b) (open) | R1, P7b |
+| Global-route overflow | zero | 25,405 with clock trees (R1); 21,932 with the P7b floorplan (open) | R1, P8-GR |
 | Routing, DRC, LVS, antennas | clean | 32,628 router markers, 26,416 DRC markers, 2,828 shorts, 784 antenna nets (open) | R1 sign-off |
 | Setup at ss 1.60 V 100 C | met | -0.481 ns, 15 endpoints (open) | R1 sign-off |
 | Hold at ss and ff | met | +0.110 ns at ss, -0.048 ns at ff (open) | R1 sign-off |
@@ -53,8 +53,10 @@ slack and electrical failed, with mutants open. The crossings failure was a
 missing entry for the symbol-time count's top bit. With that entry and the
 other failures on rows of signoff/pending with their figures, a second
 full run on the same database ended in SIGNOFF OPEN. The floorplan of run
-P7b (commit b2c4f50) and the scan_out port buffers (commit e5dd472) are
-placed by CI but have not been routed.
+P7b (commit b2c4f50) and the scan_out port buffers (commit e5dd472) went
+through the clock trees and the global route stage in run P8-GR (commit
+7b6f204): 21,932 overflowed edges, setup -0.49 ns and hold -0.59 ns on
+global-route parasitics, with no detailed route yet.
 
 Closed: the specification, the reference model and its generated cases,
 the full RTL at an IFFT word width of 13 bits, the self-checking testbench,
@@ -74,7 +76,7 @@ Open, each listed in signoff/pending:
   times the planned cells. Detailed routing, DRC, LVS and antennas fail
   from that cause. Run P7b frees the band above the turned output-buffer
   macros and holds the narrow channels at 30% density, which lowers the
-  estimate to 16,339.
+  estimate to 16,339, and to 21,932 with the clock trees (run P8-GR).
 - Timing: setup -0.481 ns at ss and hold -0.048 ns at ff on the unfinished
   route's parasitics, 423 pins over the slew limit, and the scan_out ports
   without port buffers.
