@@ -309,11 +309,11 @@ final_checks: $(BUILD)/final.odb
 # $(MAKE), so that make -n only prints this recipe and never starts a run.
 signoff: all eco eco_views eco_gds
 	@status=0; \
-	signoff run signoff/urchin_otx.toml || status=1; \
+	signoff run signoff/urchin_otx.toml -j $(THREADS) || status=1; \
 	make final_checks THREADS=$(THREADS) || status=1; \
 	make clock_report_routed THREADS=$(THREADS) || status=1; \
-	signoff run signoff/urchin_otx_eco.toml || status=1; \
-	make eco_checks || status=1; \
+	signoff run signoff/urchin_otx_eco.toml -j $(THREADS) || status=1; \
+	make eco_checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
