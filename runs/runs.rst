@@ -278,3 +278,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 10,235
      - 199 added
      - e1_rounding.rst
+   * - X2
+     - 93258f4
+     - delay-line channels at 30%: global route stage with overflow kept (not kept)
+     - -0.62
+     - -5.96
+     - -0.13
+     - 8,187
+     - not run
+     - n/a
+     - x2_line_channels.rst
