@@ -288,3 +288,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - x2_line_channels.rst
+   * - V1
+     - 93258f4
+     - release 1.0: make signoff from a clean checkout, both revisions to GDS, views and full sign-off runs; equal to R3 and E3
+     - -0.878
+     - -14.58
+     - -0.064 (tt)
+     - 8,345
+     - 10,190
+     - 66,319
+     - v1_release.rst

@@ -11,90 +11,90 @@ block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 
 ![Routed layout, run R3](runs/routed.png)
 
-The design is not signed off. Its global route still overflows, so the
-routed database is a first pass, and the full sign-off run ends open with
-its failures on the rows of signoff/pending.
+This is release 1.0 (tag v1.0). It is not signed off. Its global route
+still overflows, so both revisions are routed as first passes, and their
+sign-off runs end open with every failure on a row of signoff/pending. The
+views serve the chip's floorplan and early timing, not its sign-off.
 
 ## Targets
 
-The table gives each target of the specification against the figure of
-run R3, the base built from the files of commit 1cc9364 and signed off
-with `signoff run signoff/urchin_otx.toml` (runs/r3_channels_routed.rst).
-Its stages up to the global route were made in a second build folder
-from the same files (run X1). Later commits change records and documents
-only. Runs are listed in runs/runs.rst.
+The table gives each target of the specification against the figures of
+the release build, run V1: one `make signoff ROUTE_WITH_VIOLATIONS=1
+THREADS=8` of commit 93258f4 from a clean checkout with build/ empty
+(runs/v1_release.rst). Its base is run R3 rebuilt: the final DEF,
+netlist, abstract and pin order came out equal to R3's byte for byte. The
+rounding revision is the layout ECO of that base. Runs are listed in
+runs/runs.rst.
 
-| Target | Limit | Base (R3) | Status |
-|---|---|---|---|
-| Throughput, symbol_cycles | at most 1,024 | 1,024 | met |
-| Latency, latency_cycles | at most 2,150 | 2,085 | met |
-| Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | met |
-| Coverage | 90% lines and branches | 97.2% lines, 94.5% branches | met |
-| Mutants | 26 of 30 ('all'), 14 of 20 (control) | 25 of 30, 17 of 20 | open (tool row) |
-| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized | met (size check) |
-| Outline | 2,514.36 x 1,797.92 um frozen | 4,520,620 um2 | met |
-| Utilization | 46% at RTL freeze | 40.6% at start, 50.5% routed | met (floorplan check) |
-| Global-route overflow | zero | 8,345 edges with the clock trees | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 17,087 router markers, 10,190 DRC markers, 1,373 shorts, 794 antenna nets | open |
-| Setup at ss 1.60 V 100 C | met | -0.878 ns on 52 endpoints | open |
-| Hold at ss, tt and ff | met | -0.040 ns (ss), -0.064 ns (tt), -0.057 ns (ff) | open |
-| Slew and capacitance | Liberty and SDC limits | 1,114 pins over slew, 3 over capacitance at ss | open |
-| Clock pin slew | 150 ps at tt | one pin of 10,693 at 163 ps | open |
-| SRAM capture lateness | at most 0.10 ns | 0.020 ns at ss, extracted | met |
-| Static IR drop | 3% per rail | 0.93% (VSS, 16.7 mV), 0.67% (VDD) at 150.4 mW | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.75 ns, 43.7%, every leaf | met |
-| Rounding revision | 200 cells added, 300 moved | 199 added, 0 moved | met |
+| Target | Limit | Base | Rounding revision | Status |
+|---|---|---|---|---|
+| Throughput, symbol_cycles | at most 1,024 | 1,024 | 1,024 | met |
+| Latency, latency_cycles | at most 2,150 | 2,085 | 2,085 | met |
+| Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | 15 of 15 on RTL, revision's tests pass | met |
+| Coverage | 90% lines and branches | 97.2% lines, 94.5% branches | passed | met |
+| Mutants | 26 of 30 ('all'), 14 of 20 (control) | 25 of 30, 17 of 20 | same bench | open (tool row) |
+| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized | 54,967 synthesized | met (size check) |
+| Outline | 2,514.36 x 1,797.92 um frozen | 4,520,620 um2 | frozen equal to the base | met |
+| Utilization | 46% at RTL freeze | 40.6% at start, 50.5% routed | 50.5% routed | met (floorplan check) |
+| Global-route overflow | zero | 8,345 edges with the clock trees | the base's route | open, three attempts missed |
+| Routing, DRC, LVS, antennas | clean | 17,087 router markers, 10,190 DRC markers, 1,373 shorts, 794 antenna nets | DRC 10,235, 1,409 shorts, 798 antenna nets | open |
+| Setup at ss 1.60 V 100 C | met | -0.878 ns on 52 endpoints | -0.878 ns on 52 endpoints | open |
+| Hold at ss, tt and ff | met | -0.040, -0.064, -0.057 ns | -0.031, -0.064, -0.057 ns | open |
+| Slew and capacitance | Liberty and SDC limits | 1,114 pins over slew, 3 over capacitance at ss | 1,127 and 4 | open |
+| Clock pin slew | 150 ps at tt | one pin of 10,693 at 163 ps | the same pin | open |
+| SRAM capture lateness | at most 0.10 ns | 0.020 ns at ss, extracted | clock tree frozen equal to the base | met |
+| Static IR drop | 3% per rail | 0.93% (VSS, 16.7 mV), 0.67% (VDD) at 150.4 mW | passed at 150.6 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.75 ns, 43.7%, every leaf | 2.96 ns left, recorded | met |
+| Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved | met |
 
 ## Status
 
 The RTL is frozen with the content of commit dd76ba7 (specification 9.1)
 on an outline of 2,514.36 x 1,797.92 um. No RTL change was made after the
-freeze. The synthesis now uses the project's own script, which maps for
-area within a delay target: the frozen RTL gives 54,788 cells of 541,382
-um2 where ORFS's scripts gave 87,781 of 615,922, and starts at 40.6% of
-the frozen outline.
+freeze. The synthesis uses the project's own script, which maps for area
+within a delay target: the frozen RTL gives 54,788 cells of 541,382 um2
+where ORFS's scripts gave 87,781 of 615,922, and starts at 40.6% of the
+frozen outline.
 
-Closed: the specification, the reference model and its cases, the RTL,
-the self-checking testbench, coverage, the gating-rule check, equivalence
-of the final netlist to the synthesized one and to the RTL, gate-level
-simulation, crossings, clock trees with every SRAM clock pin on its
-capture registers' gate, pin access at every macro pin in use, the power
-grid and its static IR drop, and the four-state
-reset check, the scan shift through all nine chains, the floorplan check,
-the clock report at three corners on extracted parasitics and the room
-for the rounding change, on the final database of run R3.
+Closed in the release build: the specification, the reference model and
+its cases, the RTL, the self-checking testbench, coverage, the gating-rule
+check, equivalence of the final netlist to the synthesized one and to the
+RTL, gate-level simulation, crossings, clock trees with every SRAM clock
+pin on its capture registers' gate, pin access at every macro pin in use,
+the power grid and its static IR drop, the four-state reset check, the
+scan shift through all nine chains, the floorplan check, the clock report
+at three corners on extracted parasitics and the room for the rounding
+change. The equivalence of the netlist to the RTL rests on 20,000 random
+cycles for 671 of its 32,162 compare points (the twiddle products), which
+its prover did not settle.
 
-Open, each on a row of signoff/pending with its figure:
+Open, each on a row of signoff/pending with its figure, for both
+revisions:
 
-- Global-route overflow. Three attempts from a diagnosis each
-  (runs/s2_mapping.rst, runs/pb_topology.rst,
-  runs/rc_routing_resources.rst) missed zero. The mapping took the route
-  from 21,932 to 7,615 edges, and the layer adjustments that count the
-  tracks really left for routing raise that to 11,079 in run R2. Holding
-  the channels between macros at 5% (run X1) brought it to 8,345 in R3.
-  Most of the overflow lies on about 150 nets that cross a macro where the
-  channels round it are full, now mostly the IFFT's round its delay lines.
-- Routing, DRC, LVS and antennas, from the first-pass route on that
-  overflow (two detailed-route passes, no diode repair).
-- Setup and hold on the unfinished route's parasitics, slew on nets that
-  detour round the full channels, and one clock pin over its slew limit.
-- Mutants: 25 of 30 in the 'all' draw against 26. Four survivors change
-  no port (tests/twin shows every port equal in every cycle of all bench
-  runs), and one holds a clock gate open, which `make gate_rules` catches
-  but the sign-off bench, which may not look inside the design, cannot.
+| Row | Figure | Cause |
+|---|---|---|
+| global_route_overflow | 8,345 edges | about 130 nets cross a macro, about 4,900 gcell lengths, because placement puts a net's ends on both sides of a macro and the channels round it are full; the rest lies in full channels |
+| routing | 27,568 router violations, 17,087 markers, 5,291 shorts | first-pass detailed route on the overflowing global route |
+| drc | 10,190 markers (revision 10,235) | the same |
+| lvs | 1,373 shorts (1,409), 13,474 wires touching a macro's inner met1 | the same |
+| antenna | 794 nets (798) | no diode repair on a route that crosses macros |
+| slack | setup -0.878 ns at ss; hold -0.040, -0.064, -0.057 ns at ss, tt, ff | parasitics of the unfinished route; the hold misses are scan links between gated trees |
+| electrical | 1,114 pins over slew, 3 over capacitance at ss | nets that detour round full channels |
+| clocks | one clock pin at 163 ps against 150 ps at tt | a flop hung on a branch net of the scatter's tree instead of a leaf |
+| mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove; one holds a clock gate open, which `make gate_rules` catches |
 
-The rounding revision (eco/) ran on R3's final database as run E3: 199
-cells added, none moved, 329 nets rerouted, and the same worst setup and
-hold as the base on extracted parasitics (runs/e1_rounding.rst). Its
-tests pass (mean output error -0.0012 LSB against -0.4931 LSB
-truncated), and its netlist is proved equal to the patched RTL's. Its
-sign-off run, `signoff run signoff/urchin_otx_eco.toml`, ended SIGNOFF
-OPEN with 22 checks passed, frozen and the goals on cells added and moved
-among them, and is open on the same rows as the base.
+The rounding revision (eco/) ran on the release base as part of run V1.
+Its tests pass (mean output error -0.0012 LSB against -0.4931 LSB
+truncated), its netlist is proved equal to the patched RTL's, and its
+sign-off run checks its ports, pins, pin order, outline and clock tree
+against the base ([frozen]).
 
-The base's second full sign-off run on R3, with the clock-pin row, ended
-SIGNOFF OPEN with 22 checks passed (the first ended FAIL on that pin,
-which had no row yet).
+In run V1 the base's sign-off run ended SIGNOFF OPEN with 21 checks
+passed and the revision's SIGNOFF OPEN with 22 passed, each open on the
+rows above only. The lock check, which passes in the working tree, had
+no locked files to compare in the release build's fresh clone. The
+project's own checks passed on both final databases, and the room at the
+output stage of the revision (2.958 ns) is recorded, not judged.
 
 ## Use
 
@@ -116,7 +116,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
-| `make signoff ROUTE_WITH_VIOLATIONS=1` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (the setting stays until the global route closes) |
+| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (2 hours 8 minutes in run V1; the setting stays until the global route closes) |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
 | `make eco_synth`, `make eco`, `make eco_views`, `make eco_gds` | synthesis of the revision, the layout ECO on build/flow/final.odb to build/eco/final.odb, its views and GDS |
 | `make eco_checks` | reset and scan simulations, floorplan check, slack at the changed registers and the room before and after, on the revision |
