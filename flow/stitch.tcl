@@ -24,18 +24,34 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine order through 40 um bands, so each link reaches a neighbour
+# Serpentine order through 40 um bands, so each link reaches a neighbour.
+# The flops of one clock gate are chained together, gate after gate, because
+# a link between two gated trees sees their skew of up to half a nanosecond
+# and missed hold on scan inputs after routing (run R3).
 proc serpentine {flops} {
     global block
     set band  [expr {40 * [$block getDefUnits]}]
-    set keyed {}
+    set gates {}
     foreach inst $flops {
-        lassign [centre $inst] x y
-        set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        dict lappend gates [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    return [lmap entry $sorted {lindex $entry 2}]
+    set keyed_gates {}
+    dict for {clock members} $gates {
+        set rows [lmap inst $members {expr {[lindex [centre $inst] 1] / $band}}]
+        lappend keyed_gates [list [expr {[tcl::mathop::+ {*}$rows] / double([llength $rows])}] $members]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $keyed_gates] {
+        set keyed {}
+        foreach inst [lindex $entry 1] {
+            lassign [centre $inst] x y
+            set row [expr {$y / $band}]
+            lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        }
+        set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+        lappend order {*}[lmap item $sorted {lindex $item 2}]
+    }
+    return $order
 }
 
 # Equal shares of the flops, split along one axis

@@ -298,3 +298,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 10,190
      - 66,319
      - v1_release.rst
+   * - H1
+     - 93258f4
+     - scan chains gate by gate: detailed route and final database, sign-off slack check only
+     - -0.515
+     - -8.80
+     - -0.491
+     - 7,941
+     - not run
+     - n/a
+     - h1_scan_order.rst

@@ -96,6 +96,14 @@ no locked files to compare in the release build's fresh clone. The
 project's own checks passed on both final databases, and the room at the
 output stage of the revision (2.958 ns) is recorded, not judged.
 
+Since the release, flow/stitch.tcl chains the flops of one clock gate
+together (run H1), because every hold miss of the release is a scan link
+between two gated trees. A routed trial of that change in a second build
+folder left no scan input short of hold and setup at -0.515 ns, but it
+missed hold elsewhere, worst at the write data of u_coef_ram_odd
+(-0.491 ns at ss), whose clock comes through a slow gate net. The figures
+above are those of release 1.0 and do not include it.
+
 ## Use
 
 The project needs Yosys, OpenROAD with OpenROAD-flow-scripts, Verilator,
