@@ -375,6 +375,9 @@ beside the leaves that clock its capture registers, and those registers may
 be clocked at most 0.10 ns later than the macro pin at any corner. Leaves
 within a branch are padded to a common delay, and branch heads to a common
 mean arrival at the slow corner, so that the delay lies above the gates.
+A group's gate drives a clkbuf_16 beside it, which drives the wires to the
+macros' buffers with a repeater every 500 um, because the macros of one
+group can lie 1,300 um apart.
 
 4.2 Crossings
 -------------
@@ -487,7 +490,9 @@ workload's power.
 
 Scan uses mux-D flip-flops in nine chains: eight in the core domain and
 chain 8 in the sample domain, so no chain crosses a clock. Chains are stitched
-by placement, and none ends on a synchronizer's first stage. The scan ports
+by placement, the flip-flops of one clock gate after one another, so that a
+scan link seldom joins two gated trees, whose clocks can differ by half a
+nanosecond. No chain ends on a synchronizer's first stage. The scan ports
 stand in the RTL, with outputs driven low until insertion. After stitching,
 each chain end reaches its scan_out port through an AND gate that test_mode
 opens and then a port buffer, so every scan_out stays low in functional

@@ -398,9 +398,17 @@ puts "Leaf nets split: $split"
 foreach iterm $heads {
     clock_wire [$iterm getNet] $iterm
 }
+
+# A group gate alone drove the port buffers of both coefficient macros,
+# 1,300 um apart, at 1.16 ns of slew at ss on a routed trial (run H1), so a
+# root buffer beside each group gate drives the wires and their repeaters
+set group_master [$db findMaster $root_buffer]
 foreach net $grouped {
-    foreach load [loads $net] {
-        clock_wire $net $load
+    set gate   [[$net getFirstOutput] getInst]
+    set buffer [clock_buffer $group_master clkgroup_[string map {/ _} [$gate getName]] $net [loads $net]]
+    set wire   [[$buffer getFirstOutput] getNet]
+    foreach load [loads $wire] {
+        clock_wire $wire $load
     }
 }
 

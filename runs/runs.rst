@@ -308,3 +308,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - h1_scan_order.rst
+   * - G1
+     - 47e78ec
+     - root buffer behind each macro-group gate: clock trees to final database, sign-off slack, electrical and clocks checks only
+     - -0.466
+     - -2.91
+     - -0.022 (ff)
+     - 8,015
+     - not run
+     - n/a
+     - g1_group_gates.rst

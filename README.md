@@ -96,13 +96,17 @@ no locked files to compare in the release build's fresh clone. The
 project's own checks passed on both final databases, and the room at the
 output stage of the revision (2.958 ns) is recorded, not judged.
 
-Since the release, flow/stitch.tcl chains the flops of one clock gate
-together (run H1), because every hold miss of the release is a scan link
-between two gated trees. A routed trial of that change in a second build
-folder left no scan input short of hold and setup at -0.515 ns, but it
-missed hold elsewhere, worst at the write data of u_coef_ram_odd
-(-0.491 ns at ss), whose clock comes through a slow gate net. The figures
-above are those of release 1.0 and do not include it.
+Two flow changes have been made since the release, each tried on a
+routed database in a second build folder and judged by sign-off's timing
+checks only. flow/stitch.tcl chains the flops of one clock gate together
+(run H1), because every hold miss of the release is a scan link between
+two gated trees. flow/cts.tcl puts a root buffer behind each gate that
+clocks only macros and their capture registers (run G1), because such a
+gate drove macros up to 1,300 um apart by itself. With both, setup at ss
+is -0.466 ns on 21 endpoints, hold is met at ss and tt and misses by
+0.022 ns at ff on one endpoint, and no clock pin is over its slew limit.
+The figures above are those of release 1.0 and include neither change,
+and the pending rows describe the release until the next full run.
 
 ## Use
 
