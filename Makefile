@@ -149,7 +149,7 @@ HANDOFF    = $(1)/views/urchin_otx.gds $(1)/views/urchin_otx.lef $(1)/views/urch
              $(foreach corner,$(CORNERS),$(1)/views/urchin_otx_$(corner).lib $(1)/views/urchin_otx_$(corner).spef)
 VIEWS     := $(call HANDOFF,$(BUILD))
 
-.PHONY: global_route detail_route finish views gds all final_checks routed_image signoff clock_report_routed
+.PHONY: global_route detail_route route_repair finish views gds all final_checks routed_image signoff clock_report_routed
 
 $(BUILD)/global_route.stamp: $(BUILD)/7_cts.odb FORCE
 	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/global_route.tcl $(ROUTE)
@@ -163,16 +163,27 @@ $(BUILD)/detail_route.stamp: $(BUILD)/8_global_route.odb FORCE
 $(BUILD)/9_detail_route.odb: $(BUILD)/detail_route.stamp
 	$(call openroad,9_detail_route,flow/detail_route.tcl)
 
+# The routed design's slew, capacitance and timing are repaired on its
+# extracted parasitics, and the changed nets are routed again
+$(BUILD)/route_repair.stamp: $(BUILD)/9_detail_route.odb FORCE
+	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/route_extract.tcl flow/route_repair.tcl flow/net_names.tcl $(ROUTE)
+
+$(BUILD)/10_route_repair.odb: $(BUILD)/route_repair.stamp
+	$(call openroad,10_route_extract,flow/route_extract.tcl)
+	$(call openroad,10_route_repair,flow/route_repair.tcl)
+
 global_route: $(BUILD)/8_global_route.odb
 detail_route: $(BUILD)/9_detail_route.odb
+route_repair: $(BUILD)/10_route_repair.odb
 
 # ----------------------------------------------------------------------------
 # Final database, parasitics, views and GDS
 # ----------------------------------------------------------------------------
 
-$(BUILD)/finish.stamp: $(BUILD)/9_detail_route.odb FORCE
-	@$(STAMP) $@ "" $< flow/finish.tcl $(ROUTE)
+$(BUILD)/finish.stamp: $(BUILD)/10_route_repair.odb FORCE
+	@$(STAMP) $@ "" $< flow/finish.tcl flow/net_names.tcl $(ROUTE)
 
+$(BUILD)/final.odb: export ROUTED_DB = $(BUILD)/10_route_repair.odb
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	$(call openroad,finish,flow/finish.tcl)
 

@@ -118,8 +118,10 @@ $(ECO_RUN)/.linked:
 	touch $@
 
 $(ECO)/finish.stamp: $(ECO)/9_detail_route.odb FORCE
-	@$(STAMP) $@ "" $< flow/finish.tcl $(ROUTE)
+	@$(STAMP) $@ "" $< flow/finish.tcl flow/net_names.tcl $(ROUTE)
 
+# The revision's own route is finished as it is, without the base's repair
+$(ECO)/final.odb: export ROUTED_DB = build/flow/9_detail_route.odb
 $(ECO)/final.odb: $(ECO)/finish.stamp $(ECO_RUN)/.linked
 	cd $(ECO_RUN) && $(TIME) -o $(CURDIR)/$(ECO_LOGS)/finish.time openroad -no_splash -exit \
 	    -threads 4 -log $(CURDIR)/$(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null

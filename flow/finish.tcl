@@ -2,7 +2,9 @@
 # finish.tcl    Final database, netlist, DEF, parasitics and abstract
 # ============================================================================
 
-read_db build/flow/9_detail_route.odb
+# The base is finished from its repaired route, the rounding revision from
+# its ECO route
+read_db $::env(ROUTED_DB)
 source flow/timing_corners.tcl
 
 set block [ord::get_db_block]
@@ -19,24 +21,7 @@ check_power_grid -net VSS
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 
-# Repair can leave a port's name on an internal net, and the netlist would
-# then drive that port twice. The new name has no brackets, since the SPEF
-# reader takes scan_out[2]_driver for a bit of a bus and finds no such net.
-foreach bterm [$block getBTerms] {
-    set net [$block findNet [$bterm getName]]
-    if {$net ne "NULL" && $net ne [$bterm getNet]} {
-        $net rename "[string map {\[ _ \] {}} [$bterm getName]]_driver"
-    }
-}
-
-# The tree's pad buffers and their nets share a name stem, and a numbered
-# net can end up with the same name as a numbered buffer. Verilog readers
-# refuse a netlist where a net and an instance share a name.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-    }
-}
+source flow/net_names.tcl
 
 # Both are written ahead of extraction, which drops the router's patches
 write_db build/flow/final.odb

@@ -1,0 +1,278 @@
+# ============================================================================
+# route_repair.tcl    Slew, capacitance and timing repair after routing
+# ============================================================================
+
+# Repair margins in ns and percent
+set setup_margin 0.05
+set hold_margin  0.05
+set slew_margin  10
+set cap_margin   10
+
+read_db build/flow/10_route_extract.odb
+source flow/timing_corners.tcl
+read_spef -corner ss_100C_1v60 build/flow/routed_ss_100C_1v60.spef
+read_spef -corner ff_n40C_1v95 build/flow/routed_ff_n40C_1v95.spef
+
+set block [ord::get_db_block]
+file mkdir build/flow/reports
+
+# Signals stay on met1 to met4, and met5 carries only the grid
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# A tie cell beside some cells breaks npc.2, so it keeps one site either side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
+
+proc figures {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    set line [format "%-14s setup %8.3f ns  hold %8.3f ns  slew %5d  capacitance %4d" $label \
+        [expr {$setup * 1e9}] [expr {$hold * 1e9}] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+    puts $line
+    return $line
+}
+
+set before [figures "Routed"]
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+
+# Fill and decap go, so that new and larger cells find room, and return
+# before the route
+foreach inst [$block getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set start_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set start_nets [$net getName] [net_pins $net]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every net keeps its extracted parasitics. A net that repair changes has
+# no estimate (EST-0027) and is judged without its wire until the next
+# extraction.
+global_route -start_incremental
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# On extracted parasitics repair_design mends few of the slew misses (run
+# Q1: 11 buffers for 1,127 pins at ss). Each driver of a pin over its slew
+# or capacitance limit is therefore taken one size up, for a few rounds.
+# Cells that drive a clock net keep their size.
+proc limit_drivers {} {
+    set drivers {}
+    foreach check {-max_slew -max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types $check -violators -corner ss_100C_1v60
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {![string match "*VIOLATED*" $line]} {
+                continue
+            }
+            set pin [get_pins -quiet [lindex $line 0]]
+            if {$pin eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                dict set drivers [get_full_name [$driver instance]] 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+
+proc next_size {cell} {
+    if {![regexp {^(.*)_(\d+)$} $cell -> base drive]} {
+        return ""
+    }
+    set best ""
+    foreach candidate [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $candidate]
+        if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> size] || $size <= $drive
+                || [get_property $candidate dont_use]} {
+            continue
+        }
+        if {$best eq "" || $size < $best_size} {
+            set best $name
+            set best_size $size
+        }
+    }
+    return $best
+}
+
+proc in_clock_tree {name} {
+    foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    set resized 0
+    foreach name [limit_drivers] {
+        if {[in_clock_tree $name]} {
+            continue
+        }
+        set inst [get_cells $name]
+        set larger [next_size [get_name [get_lib_cells -of_objects $inst]]]
+        if {$larger ne ""} {
+            replace_cell $inst $larger
+            incr resized
+        }
+    }
+    puts "Sizing round $round: $resized drivers one size up"
+    if {$resized == 0} {
+        break
+    }
+}
+figures "Sized"
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+set repaired [figures "Repaired"]
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+proc changed {inst} {
+    set name [$inst getName]
+    if {![dict exists $::start $name]} {
+        return 1
+    }
+    return [expr {[dict get $::start $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# Only new and resized cells move: every other cell is locked around the
+# legalizer
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {500 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+    if {![changed $inst]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+        lappend touched $net
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Repair: $changed_cells cells new, resized or moved, [llength $touched] nets routed again"
+
+global_route -end_incremental -allow_congestion
+
+# Fill may abut the tie cells, whose padding holds only for the legalizer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement -prefix FILL_ {
+    sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+check_placement -verbose
+global_connect
+
+# As in the first route, ROUTE_WITH_VIOLATIONS keeps the router to its first
+# two passes, whose violations stay
+set route_args {-output_drc build/flow/reports/route_repair_drc.rpt -verbose 1}
+if {$keep_violations} {
+    lappend route_args -droute_end_iter 1
+}
+detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+set unrouted 0
+foreach net $touched {
+    if {[$block findNet [$net getName]] ne "NULL" && [$net getWire] eq "NULL"
+            && [$net getITermCount] + [$net getBTermCount] > 1} {
+        puts "Repair: net [$net getName] has no wire"
+        incr unrouted
+    }
+}
+set violations [drt::detailed_route_num_drvs]
+set file [open build/flow/reports/route_repair.txt w]
+foreach line [list $before $repaired \
+        [format "%-14s %d" "Changed cells" $changed_cells] \
+        [format "%-14s %d" "Routed again" [llength $touched]] \
+        [format "%-14s %d" "Unrouted" $unrouted] \
+        [format "%-14s %d" "Violations" $violations]] {
+    puts $file $line
+}
+close $file
+
+if {$unrouted > 0} {
+    error "route repair: $unrouted changed nets are not routed"
+}
+if {!$keep_violations && $violations > 0} {
+    write_db build/flow/10_route_repair_failed.odb
+    error "route repair: detailed route is not clean"
+}
+
+write_db build/flow/10_route_repair.odb

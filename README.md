@@ -122,7 +122,9 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make cts`, `make clock_report` | clock trees, and their skew and SRAM capture lateness at three corners on placement parasitics |
 | `make clock_report_routed` | the same on the final database with each corner's extracted parasitics |
 | `make global_route`, `make congestion_map` | the global route with repair, and its congestion map (build/flow/congestion.png) |
-| `make detail_route`, `make finish`, `make gds`, `make views` | detailed routing, the final database with parasitics, the GDS and the hand-off views |
+| `make detail_route` | detailed routing |
+| `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again |
+| `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
 | `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to R3: the route keeps its overflow and violations |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make checks` | reset and scan simulations on the placed netlist |
