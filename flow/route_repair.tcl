@@ -2,11 +2,9 @@
 # route_repair.tcl    Slew, capacitance and timing repair after routing
 # ============================================================================
 
-# Repair margins in ns and percent
+# Repair margins in ns
 set setup_margin 0.05
 set hold_margin  0.05
-set slew_margin  10
-set cap_margin   10
 
 read_db build/flow/10_route_extract.odb
 source flow/timing_corners.tcl
@@ -80,12 +78,11 @@ foreach net [$block getNets] {
 # extraction.
 global_route -start_incremental
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
-# On extracted parasitics repair_design mends few of the slew misses (run
-# Q1: 11 buffers for 1,127 pins at ss). Each driver of a pin over its slew
-# or capacitance limit is therefore taken one size up, for a few rounds.
-# Cells that drive a clock net keep their size.
+# Each driver of a pin over its slew or capacitance limit is taken one size
+# up, for a few rounds. repair_design is not used here. On extracted
+# parasitics it added 11 buffers for 1,127 pins over slew at ss (run Q1),
+# and the router then took two of their new nets round full channels, one
+# over 1.5 mm. Cells that drive a clock net keep their size.
 proc limit_drivers {} {
     set drivers {}
     foreach check {-max_slew -max_capacitance} {
