@@ -154,7 +154,11 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 figures "Sized"
 
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair only resizes and swaps pins. Buffer removal crashed it on
+# this database (signal 11 in UnbufferMove), and new buffers or clones
+# would get new nets that the router takes round full channels.
+repair_timing -setup -setup_margin $setup_margin \
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 set repaired [figures "Repaired"]
