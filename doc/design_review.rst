@@ -33,9 +33,9 @@ is the top-level testbench run ``+test=NAME``.
      - In test_mode each reset and each reset copy comes straight from its
        pin (specification 4.4).
      - Scan shift simulation through all nine chains with both reset pins
-       inactive (scripts/scan_shift.py) on the final database of run R3,
-       which the release build V1 rebuilt unchanged: 10,693 flops shifted,
-       no mismatch; sign-off crossings check in both modes in run V1.
+       inactive (scripts/scan_shift.py) on the final database of run V2:
+       10,693 flops shifted, no mismatch; sign-off crossings check in both
+       modes in run V2.
    * - R2
      - An encoder underrun in mid-symbol leaves the rest of that symbol's
        bits in the stream, so every later symbol is misaligned. A burst
@@ -70,10 +70,10 @@ is the top-level testbench run ``+test=NAME``.
      - Each macro hangs on the same gate and leaf as its capture registers;
        a script limits the capture registers' lateness against the macro
        pin to 0.10 ns at every corner.
-     - Clock report on the final database of run R3 (rebuilt unchanged by
-       the release build V1) with each corner's extracted parasitics (make
-       clock_report_routed): latest capture register 0.020 ns after its
-       macro pin at ss, every figure within its limit at ss, tt and ff
+     - Clock report on the final database of run V2 with each corner's
+       extracted parasitics (make clock_report_routed): latest capture
+       register 0.014 ns after its macro pin, every figure within its
+       limit at ss, tt and ff
    * - R6
      - A lead that lets the first prefix sample arrive 68 samples early
        gives later symbols of a burst 2,174 cycles of latency, because the
@@ -88,9 +88,8 @@ is the top-level testbench run ``+test=NAME``.
      - high
      - A macro grid for each turned instance (specification 6).
      - CI placement run fails on an unconnected supply; sign-off grid
-       check (7 of 7) and static IR drop (0.93% on VSS) on the routed
-       database of run R3 and again in the release build V1, with the four
-       turned macros on their own grids
+       check (7 of 7) and static IR drop (0.92% on VSS) on the routed
+       database of run V2, with the four turned macros on their own grids
    * - R8
      - The output buffer behind the window unit's gate loses the first
        symbol of a burst, because the IFFT writes it while the window unit
@@ -111,22 +110,21 @@ is the top-level testbench run ``+test=NAME``.
        and layer adjustments counted from the real tracks (runs RC1 and
        RC2). Run R2 combines the mapping and the adjustments: 11,079 edges
        with the clock trees. Holding the channels at 5% (run X1) gives
-       8,345 in run R3 and the release build V1. About 4,900 gcell lengths
-       of it lie on 132 nets that cross a macro, whose ends placement left
-       on both sides of it, and the rest in full channels. Holding the
-       delay lines' channels at 30% again (run X2) gave 8,187. CI
-       floorplan check of channel widths (60 um at the narrowest)
+       8,345 in run R3, and run V2 has 8,015. About three quarters of it
+       lie on 126 nets that cross a macro, whose ends placement left on
+       both sides of it, and the rest in full channels. Holding the delay
+       lines' channels at 30% (run X2) gave 8,187, and turning
+       u_bitload_ram to face north (run X3) 9,291. CI floorplan check of
+       channel widths (60 um at the narrowest)
    * - R10
      - A capture register 150 um from a macro data pin loads the pin with
        about 33 fF against a Liberty limit of 27.6 fF.
      - medium
      - Capture register within 100 um of wire (specification 3).
      - CI floorplan check of the distance, and the same check on the
-       final database of run R3 and of the release build V1 (416 capture
-       registers, 29.7 um at most); sign-off capacitance check in run V1:
-       no SRAM data pin over its
-       limit (the three pins over capacitance are a clock gate's output and
-       two logic cell outputs)
+       final database of run V2 (416 capture registers, 25.7 um at most);
+       sign-off capacitance check in run V2: no SRAM data pin over its
+       limit (the one pin over capacitance is the sample_clk port)
    * - S1
      - A grant dropped as late leaves its coded bits in the stream, and an
        underrun discards up to the grant's total, taking the bits of its

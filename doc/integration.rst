@@ -44,10 +44,11 @@ beside the coefficient macros in the west third of the block, and it may move
 at most 300 of the base's cells. The four flip-flops join existing leaves of
 the pre-equalizer's gated clock.
 
-In release 1.0 neither revision is signed off. Both are routed as first
-passes on a global route that still overflows, and their open sign-off
-items are listed with the release, so their views serve the chip's
-floorplan and early timing only.
+Neither revision is signed off, in release 1.0 or since. Both are routed
+as first passes on a global route that still overflows, and their open
+sign-off items are listed in signoff/pending, so their views serve the
+chip's floorplan and early timing only. Setup and hold of the block
+itself are met at every corner from run V2 on.
 
 The two revisions have the same ports, pins, pin order, outline, clock tree
 and power grid. The rounding revision's sign-off checks its ports, pins, pin

@@ -318,3 +318,33 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - g1_group_gates.rst
+   * - Q1
+     - bbaf453
+     - repair on G1's routed database with repair_design, to the final database; sign-off slack, electrical and clocks checks only
+     - -4.273
+     - -13.91
+     - met
+     - 8,015
+     - not run
+     - n/a
+     - q1_route_repair.rst
+   * - V2
+     - e886bfc
+     - make signoff from a clean checkout with the route repair, then signoff run --record on both revisions
+     - +0.047
+     - 0
+     - +0.034 (ff)
+     - 8,015
+     - 9,626
+     - 65,777
+     - v2_full_run.rst
+   * - X3
+     - e886bfc
+     - u_bitload_ram turned to face north: floorplan to global route
+     - n/a
+     - n/a
+     - n/a
+     - 9,291
+     - not run
+     - n/a
+     - x3_bitload_north.rst

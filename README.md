@@ -9,22 +9,23 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Routed layout, run R3](runs/routed.png)
+![Routed layout, run V2](runs/routed.png)
 
-This is release 1.0 (tag v1.0). It is not signed off. Its global route
-still overflows, so both revisions are routed as first passes, and their
-sign-off runs end open with every failure on a row of signoff/pending. The
-views serve the chip's floorplan and early timing, not its sign-off.
+The block is not signed off. Its global route still overflows, so both
+revisions are routed as first passes, and their sign-off runs end open
+with every failure on a row of signoff/pending. The views serve the chip's
+floorplan and early timing, not its sign-off. Release 1.0 (tag v1.0) is
+the build of run V1. The figures below are those of run V2, which adds
+the gate-by-gate scan order, a root buffer behind each macro-group clock
+gate and the repair on the routed database.
 
 ## Targets
 
-The table gives each target of the specification against the figures of
-the release build, run V1: one `make signoff ROUTE_WITH_VIOLATIONS=1
-THREADS=8` of commit 93258f4 from a clean checkout with build/ empty
-(runs/v1_release.rst). Its base is run R3 rebuilt: the final DEF,
-netlist, abstract and pin order came out equal to R3's byte for byte. The
-rounding revision is the layout ECO of that base. Runs are listed in
-runs/runs.rst.
+The table gives each target of the specification against run V2: a
+`make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` of commit e886bfc in a
+clean checkout with build/ empty, followed by `signoff run --record` on
+each revision (runs/v2_full_run.rst). The rounding revision is the layout
+ECO of that base. Runs are listed in runs/runs.rst.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
@@ -33,18 +34,18 @@ runs/runs.rst.
 | Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | 15 of 15 on RTL, revision's tests pass | met |
 | Coverage | 90% lines and branches | 97.2% lines, 94.5% branches | passed | met |
 | Mutants | 26 of 30 ('all'), 14 of 20 (control) | 25 of 30, 17 of 20 | same bench | open (tool row) |
-| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized | 54,967 synthesized | met (size check) |
-| Outline | 2,514.36 x 1,797.92 um frozen | 4,520,620 um2 | frozen equal to the base | met |
-| Utilization | 46% at RTL freeze | 40.6% at start, 50.5% routed | 50.5% routed | met (floorplan check) |
-| Global-route overflow | zero | 8,345 edges with the clock trees | the base's route | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 17,087 router markers, 10,190 DRC markers, 1,373 shorts, 794 antenna nets | DRC 10,235, 1,409 shorts, 798 antenna nets | open |
-| Setup at ss 1.60 V 100 C | met | -0.878 ns on 52 endpoints | -0.878 ns on 52 endpoints | open |
-| Hold at ss, tt and ff | met | -0.040, -0.064, -0.057 ns | -0.031, -0.064, -0.057 ns | open |
-| Slew and capacitance | Liberty and SDC limits | 1,114 pins over slew, 3 over capacitance at ss | 1,127 and 4 | open |
-| Clock pin slew | 150 ps at tt | one pin of 10,693 at 163 ps | the same pin | open |
-| SRAM capture lateness | at most 0.10 ns | 0.020 ns at ss, extracted | clock tree frozen equal to the base | met |
-| Static IR drop | 3% per rail | 0.93% (VSS, 16.7 mV), 0.67% (VDD) at 150.4 mW | passed at 150.6 mW | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.75 ns, 43.7%, every leaf | 2.96 ns left, recorded | met |
+| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells | 54,967 synthesized | met (size check) |
+| Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
+| Utilization | 46% at RTL freeze | 40.6% at start, 50.1% routed | 50.2% routed | met (floorplan check) |
+| Global-route overflow | zero | 8,015 edges with the clock trees | the base's route | open, three attempts missed |
+| Routing, DRC, LVS, antennas | clean | 17,189 router markers, 9,626 DRC markers, 1,351 shorts, 791 antenna nets | 17,159, 9,653, 1,378 and 792 | open |
+| Setup at ss 1.60 V 100 C | met | +0.047 ns (func), +0.335 ns (shift) | +0.042 ns, +0.261 ns | met |
+| Hold at ss, tt and ff | met | +0.204, +0.096, +0.034 ns | +0.204, +0.096, +0.034 ns | met |
+| Slew and capacitance | Liberty and SDC limits | 118 pins over slew at ss, none at tt or ff, 1 over capacitance | 120 at ss, 2 at tt, 2 over capacitance | open |
+| Clock pin slew | 150 ps at tt | none over | none over | met |
+| SRAM capture lateness | at most 0.10 ns | 0.014 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
+| Static IR drop | 3% per rail | 0.92% (VSS, 16.6 mV), 0.67% (VDD) at 148.8 mW | 0.93% at 148.9 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +9.20 ns, 43.6%, every leaf | +4.17 ns, 44.7%, every leaf | met |
 | Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved | met |
 
 ## Status
@@ -56,57 +57,46 @@ within a delay target: the frozen RTL gives 54,788 cells of 541,382 um2
 where ORFS's scripts gave 87,781 of 615,922, and starts at 40.6% of the
 frozen outline.
 
-Closed in the release build: the specification, the reference model and
-its cases, the RTL, the self-checking testbench, coverage, the gating-rule
-check, equivalence of the final netlist to the synthesized one and to the
-RTL, gate-level simulation, crossings, clock trees with every SRAM clock
-pin on its capture registers' gate, pin access at every macro pin in use,
-the power grid and its static IR drop, the four-state reset check, the
-scan shift through all nine chains, the floorplan check, the clock report
-at three corners on extracted parasitics and the room for the rounding
-change. The equivalence of the netlist to the RTL rests on 20,000 random
-cycles for 671 of its 32,162 compare points (the twiddle products), which
-its prover did not settle.
+Closed in run V2: the specification, the reference model and its cases,
+the RTL, the self-checking testbench, coverage, the gating-rule check,
+equivalence of the final netlist to the synthesized one and to the RTL,
+gate-level simulation, crossings, setup and hold in both modes at every
+corner, clock trees with every SRAM clock pin on its capture registers'
+gate and no clock pin over its slew limit, pin access at every macro pin
+in use, the power grid and its static IR drop, the four-state reset
+check, the scan shift through all nine chains, the floorplan check, the
+clock report at three corners on extracted parasitics and the room for
+the rounding change. The equivalence of the netlist to the RTL rests on
+20,000 random cycles for 675 of its 32,162 compare points (the twiddle
+products), which its prover did not settle.
 
 Open, each on a row of signoff/pending with its figure, for both
 revisions:
 
 | Row | Figure | Cause |
 |---|---|---|
-| global_route_overflow | 8,345 edges | about 130 nets cross a macro, about 4,900 gcell lengths, because placement puts a net's ends on both sides of a macro and the channels round it are full; the rest lies in full channels |
-| routing | 27,568 router violations, 17,087 markers, 5,291 shorts | first-pass detailed route on the overflowing global route |
-| drc | 10,190 markers (revision 10,235) | the same |
-| lvs | 1,373 shorts (1,409), 13,474 wires touching a macro's inner met1 | the same |
-| antenna | 794 nets (798) | no diode repair on a route that crosses macros |
-| slack | setup -0.878 ns at ss; hold -0.040, -0.064, -0.057 ns at ss, tt, ff | parasitics of the unfinished route; the hold misses are scan links between gated trees |
-| electrical | 1,114 pins over slew, 3 over capacitance at ss | nets that detour round full channels |
-| clocks | one clock pin at 163 ps against 150 ps at tt | a flop hung on a branch net of the scatter's tree instead of a leaf |
+| global_route_overflow | 8,015 edges | 126 nets cross a macro (about three quarters of the overflow), because placement puts a net's ends on both sides of a macro and lays the IFFT's stage pairs out of data-flow order; the rest lies in full channels |
+| routing | 27,468 router violations, 17,189 markers, 5,432 shorts | first-pass detailed route on the overflowing global route |
+| drc | 9,626 markers (revision 9,653) | the same |
+| lvs | 1,351 shorts (1,378), 9,954 wires touching a macro's inner met1 | the same |
+| antenna | 791 nets (792) | no diode repair on a route that crosses macros |
+| electrical | 118 pins over slew at ss, 1 over capacitance (revision 120 and 2, 2 at tt) | the sample clock's root buffer lies 940 um from its pin; the rest are nets that detour round full channels; in the revision, the ECO's new cells |
 | mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove; one holds a clock gate open, which `make gate_rules` catches |
 
-The rounding revision (eco/) ran on the release base as part of run V1.
-Its tests pass (mean output error -0.0012 LSB against -0.4931 LSB
-truncated), its netlist is proved equal to the patched RTL's, and its
-sign-off run checks its ports, pins, pin order, outline and clock tree
-against the base ([frozen]).
+The rounding revision (eco/) ran on the base of run V2. Its tests pass
+(`make eco_test` in V2's build folder: mean output error -0.0012 LSB
+against -0.4931 LSB truncated), its
+netlist is proved equal to the patched RTL's, and its sign-off run checks
+its ports, pins, pin order, outline and clock tree against the base
+([frozen]).
 
-In run V1 the base's sign-off run ended SIGNOFF OPEN with 21 checks
-passed and the revision's SIGNOFF OPEN with 22 passed, each open on the
-rows above only. The lock check, which passes in the working tree, had
-no locked files to compare in the release build's fresh clone. The
-project's own checks passed on both final databases, and the room at the
-output stage of the revision (2.958 ns) is recorded, not judged.
-
-Two flow changes have been made since the release, each tried on a
-routed database in a second build folder and judged by sign-off's timing
-checks only. flow/stitch.tcl chains the flops of one clock gate together
-(run H1), because every hold miss of the release is a scan link between
-two gated trees. flow/cts.tcl puts a root buffer behind each gate that
-clocks only macros and their capture registers (run G1), because such a
-gate drove macros up to 1,300 um apart by itself. With both, setup at ss
-is -0.466 ns on 21 endpoints, hold is met at ss and tt and misses by
-0.022 ns at ff on one endpoint, and no clock pin is over its slew limit.
-The figures above are those of release 1.0 and include neither change,
-and the pending rows describe the release until the next full run.
+In run V2 the `--record` runs ended SIGNOFF OPEN with 22 checks passed
+on the base and 23 on the revision, each open on the rows
+above only. The runs inside `make signoff`, made before the pending rows
+were renewed, failed on the slack row (nothing failed under it any more)
+and on the record of the earlier figures. The lock check, which passes in
+the working tree, had no locked files to compare in the fresh clone. The
+project's own checks passed on both final databases.
 
 ## Use
 
