@@ -2,9 +2,9 @@
 .. design_review.rst    Findings against the plan and their cover
 .. ============================================================================
 
-=====================
+========================
 Urchin-OTX design review
-=====================
+========================
 
 1 Findings
 ==========

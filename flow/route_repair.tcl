@@ -134,6 +134,12 @@ proc in_clock_tree {name} {
     return 0
 }
 
+# Sizing aims under the SDC's slew limit of 1.0 ns, since sign-off's
+# extraction read pins up to 0.37 ns over OpenROAD's own (run V2)
+set slew_limit  1.0
+set slew_margin 0.1
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+
 for {set round 1} {$round <= 4} {incr round} {
     set resized 0
     foreach name [limit_drivers] {
@@ -152,6 +158,7 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
+set_max_transition $slew_limit [current_design]
 figures "Sized"
 
 # Setup repair only resizes and swaps pins. Buffer removal crashed it on

@@ -92,3 +92,32 @@ when one of its diodes could not be legalized:
     [ERROR DPL-0036] Detailed placement failed.
 
 Diode repair was not pursued on the overflowing route.
+
+4 Slew margin (run Q3)
+======================
+
+In run V2 the stage left 54 pins over slew by OpenROAD's own extraction
+(drivers that have no larger size), but sign-off read 118, the added
+ones between 1.00 and 1.37 ns. The sizing now aims at 0.9 ns, 0.1 ns
+under the SDC's limit, and the limit is restored for the setup and hold
+repair. Run Q3 ran that version on the same routed database as V2 (G1's,
+equal byte for byte) in the second build folder at five threads, and
+sign-off's slack, electrical and clocks checks ran on its final database.
+
+===============================================  ================  ================
+Figure                                           V2                Q3
+===============================================  ================  ================
+Drivers sized up, rounds 1 to 4                  159, 39, 12, 0    243, 55, 13, 1
+Cells changed, nets routed again                 229, 467          321, 664
+Router violations after the reroute              27,468            27,551
+Setup at ss, sign-off (ns)                       +0.047            +0.048
+Hold, sign-off (ns)                              +0.034 (ff)       +0.033 (ff)
+Pins over slew at ss, sign-off                   118               58
+Pins over capacitance at ss, sign-off            1                 1
+Clock pins over slew at tt, sign-off             0                 0
+===============================================  ================  ================
+
+Of the 58 pins left, 19 are the inputs of leaf buffers on one branch of
+the IFFT's clock tree, whose driver the stage does not resize, and two
+are the sample clock's port net (section 3 of the V2 record). The change
+is kept. Its figures are Q3's, not those of a full run.

@@ -348,3 +348,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - x3_bitload_north.rst
+   * - Q3
+     - 4c0ffee
+     - route repair sizing for 0.9 ns on V2's routed database, to the final database; sign-off slack, electrical and clocks checks only
+     - +0.048
+     - 0
+     - +0.033 (ff)
+     - 8,015
+     - not run
+     - n/a
+     - q1_route_repair.rst

@@ -61,9 +61,11 @@ Wires touching a macro's inner met1         13,474          9,954
 Antenna nets                                794             791
 Setup at ss, func (ns)                      -0.878          +0.047
 Setup at ss, shift (ns)                                     +0.335
-Hold at ss, tt and ff (ns)                  -0.040, -0.064, +0.204, +0.096,
-                                            -0.057          +0.034
-Pins over slew at ss, tt and ff             1,114, 193, 22  118, 0, 0
+Hold at ss (ns)                             -0.040          +0.204
+Hold at tt (ns)                             -0.064          +0.096
+Hold at ff (ns)                             -0.057          +0.034
+Pins over slew at ss                        1,114           118
+Pins over slew at tt and ff                 193, 22         0, 0
 Pins over capacitance at ss                 3               1
 Clock pins over slew at tt                  1               0
 SRAM capture lateness, worst corner (ns)    0.020           0.014
@@ -80,10 +82,13 @@ Revision sign-off, checks passed            22              23
 =======================
 
 The worst pin over slew is the sample clock's port net. Its root buffer,
-sample_clk_root, is inserted beside the pin by flow/cts.tcl but lies at
-(1575, 979) um in the clock tree stage's database, 940 um from the pin on
-the east edge, so the port drives 356.5 fF (limit 353.4 fF) and the
-buffer's input sees 1.54 ns. Where it was moved was not traced. The
+sample_clk_root, is inserted beside the pin by flow/cts.tcl, and the tree
+builder then moves it, as it moves every clock net's driver, to the centre
+of its sinks at (1575, 979) um, 940 um from the pin on the east edge. The
+core clock's moved heads get spokes with repeaters afterwards, but the
+sample root gets none, so the port drives 356.5 fF (limit 353.4 fF) and
+the buffer's input sees 1.54 ns. A buffer at the pin with a repeated wire
+to the root is the fix that this points to. It was not made. The
 other 117 pins lie between 1.00 and 1.37 ns. They are on nets that
 detour round full channels (twiddle tables of stage pairs 2 and 3, the
 output FIFO, the status queue) and on one branch of the IFFT's clock

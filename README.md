@@ -80,7 +80,7 @@ revisions:
 | drc | 9,626 markers (revision 9,653) | the same |
 | lvs | 1,351 shorts (1,378), 9,954 wires touching a macro's inner met1 | the same |
 | antenna | 791 nets (792) | no diode repair on a route that crosses macros |
-| electrical | 118 pins over slew at ss, 1 over capacitance (revision 120 and 2, 2 at tt) | the sample clock's root buffer lies 940 um from its pin; the rest are nets that detour round full channels; in the revision, the ECO's new cells |
+| electrical | 118 pins over slew at ss, 1 over capacitance (revision 120 and 2, 2 at tt) | the tree builder moved the sample clock's root buffer 940 um from its pin, and no repeaters drive the wire to it; the rest are nets that detour round full channels; in the revision, the ECO's new cells |
 | mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove; one holds a clock gate open, which `make gate_rules` catches |
 
 The rounding revision (eco/) ran on the base of run V2. Its tests pass
@@ -97,6 +97,14 @@ were renewed, failed on the slack row (nothing failed under it any more)
 and on the record of the earlier figures. The lock check, which passes in
 the working tree, had no locked files to compare in the fresh clone. The
 project's own checks passed on both final databases.
+
+One flow change has been made since run V2. The route repair sizes
+drivers for 0.9 ns of slew, 0.1 ns under the limit, because sign-off's
+extraction read some pins up to 0.37 ns over OpenROAD's. Tried on V2's
+routed database as run Q3 and judged by sign-off's slack, electrical and
+clocks checks, it leaves 58 pins over slew at ss against 118, with setup
+(+0.048 ns) and hold (+0.033 ns) still met. The figures above are V2's
+and do not include it.
 
 ## Use
 
@@ -115,12 +123,12 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make detail_route` | detailed routing |
 | `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again |
 | `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
-| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to R3: the route keeps its overflow and violations |
+| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V2: the route keeps its overflow and violations |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
-| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (2 hours 8 minutes in run V1; the setting stays until the global route closes) |
+| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (about 2 hours 37 minutes in run V2, from its stage times; the setting stays until the global route closes) |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
 | `make eco_synth`, `make eco`, `make eco_views`, `make eco_gds` | synthesis of the revision, the layout ECO on build/flow/final.odb to build/eco/final.odb, its views and GDS |
 | `make eco_checks` | reset and scan simulations, floorplan check, slack at the changed registers and the room before and after, on the revision |
