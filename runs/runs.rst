@@ -349,7 +349,7 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - n/a
      - x3_bitload_north.rst
    * - Q3
-     - 4c0ffee
+     - 29f746b
      - route repair sizing for 0.9 ns on V2's routed database, to the final database; sign-off slack, electrical and clocks checks only
      - +0.048
      - 0
