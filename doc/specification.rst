@@ -2,9 +2,9 @@
 .. specification.rst    Urchin-OTX design specification
 .. ============================================================================
 
-=============================
+===============================
 Urchin-OTX design specification
-=============================
+===============================
 
 1 Design
 ========
@@ -101,13 +101,13 @@ signed integers. G\ :sub:`b` = round(8192 / sqrt(E\ :sub:`b`)), with
 E\ :sub:`b` = (M\ :sub:`I`\ :sup:`2` - 1)/3 + (M\ :sub:`Q`\ :sup:`2` - 1)/3, so
 every loading has an RMS amplitude of 8,192. The gains are listed below.
 
-===  ======  ===  ===  =====  ===  ======  ===  ===  =====
-b    G       b    G    b      G    b       G    b    G
-===  ======  ===  ===  =====  ===  ======  ===  ===  =====
-1    8,192   4    2,591  7    796  10      314  12   157
-2    5,793   5    1,607  8    628  11      198
-3    3,344   6    1,264  9    397
-===  ======  ===  ===  =====  ===  ======  ===  ===  =====
+===  ======  ===  ======  ===  ======  ===  ======  ===  ======
+b    G       b    G       b    G       b    G       b    G
+===  ======  ===  ======  ===  ======  ===  ======  ===  ======
+1    8,192   4    2,591   7    796     10   314     12   157
+2    5,793   5    1,607   8    628     11   198
+3    3,344   6    1,264   9    397
+===  ======  ===  ======  ===  ======  ===  ======  ===  ======
 
 The pilot is (8,192, 0). The largest component of any point is 12,474
 (b = 11), well inside the 16-bit range.
@@ -345,7 +345,7 @@ The clocks are listed below.
 Port          Period     Domain                                           Uncertainty (setup, hold)
 ============  =========  ===============================================  ================================
 core_clk      13.333 ns  every unit and all ten macros                    0.40 ns, 0.05 ns
-sample_clk    19.531 ns  FIFO read side, symbol-time counter, tx_ ports   0.59 ns, 0.05 ns
+sample_clk    19.531 ns  FIFO read side, symbol-time counter, tx\_ ports  0.59 ns, 0.05 ns
 ============  =========  ===============================================  ================================
 
 The clocks are asynchronous. No path is timed between them in any mode. Each

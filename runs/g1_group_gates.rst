@@ -2,9 +2,9 @@
 .. g1_group_gates.rst    A root buffer behind each macro-group gate
 .. ============================================================================
 
-=================================================
+==================================================
 Run G1: a root buffer behind each macro-group gate
-=================================================
+==================================================
 
 1 Result
 ========

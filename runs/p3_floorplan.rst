@@ -16,21 +16,21 @@ one step at a time, each judged by the same global route (met1 to met4,
 adjustments 0.45, 0.35, 0.1 and 0.1, ten congestion iterations) on the
 detailed placement. The RTL and netlist are those of run P2.
 
-========  ============================================  ==========  =========  ============
-Run       Change                                        Overflow    WNS (ns)   Utilization
-========  ============================================  ==========  =========  ============
-P2        as recorded in p2_pipelined_placement.rst     45,485      +0.39      54.2%
-P3a       odd coefficients flush north, facing south;   54,035      -0.22      54.2%
+========  ================================================  ==========  =========  ============
+Run       Change                                            Overflow    WNS (ns)   Utilization
+========  ================================================  ==========  =========  ============
+P2        as recorded in p2_pipelined_placement.rst         45,485      +0.39      54.2%
+P3a       odd coefficients flush north, facing south;       54,035      -0.22      54.2%
           control pins over the channel east of them;
           output buffer 1 facing south
-P3c       P3a with output buffer 1 as in P2, the        41,276      -0.48      53.9%
+P3c       P3a with output buffer 1 as in P2, the            41,276      -0.48      53.9%
           turned output buffers raised to the north
           band, and no rows in the band left above them
-P4        P3c with the outline sized for the scan       26,171      -0.26      48.6%
+P4        P3c with the outline sized for the scan           26,171      -0.26      48.6%
           flip-flops
-P5        P4 with the pre-equalizer room held only      19,608      -0.97      48.3%  
+P5        P4 with the pre-equalizer room held only          19,608      -0.97      48.3%
           around its registers
-========  ============================================  ==========  =========  ============
+========  ================================================  ==========  =========  ============
 
 2 Diagnosis and fixes
 =====================

@@ -26,7 +26,8 @@ P6     as built                                    7,352  9,497   1,624  1,364  
 P7a    turned buffer pair one strap pitch lower,   5,060  10,416  1,132  1,543  18,151  13,564     +0.18
        29.25 um band above it
 P7b    P7a, gaps up to 90 um held at 30% density   5,431  8,007   1,201  1,700  16,339  12,123     +0.02
-P7c    P7b, buffer macros 0 and 1 mirrored         router stopped (GRT-0228)                       -0.20
+P7c    P7b, buffer macros 0 and 1 mirrored;        n/a    n/a     n/a    n/a    n/a     n/a        -0.20
+       router stopped (GRT-0228)
 P7d    P7c, 20.7 um margin at the east edge        5,448  9,053   1,155  1,925  17,581  13,444     +0.38
 P7e    P7b, parser column held at 50%              4,849  8,061   1,089  1,497  15,496  11,923     -1.34
 =====  ==========================================  =====  ======  =====  =====  ======  =========  ==========
@@ -84,7 +85,7 @@ that the change does not touch, and one run cannot tell the change from the
 new placement's scatter, so it was not kept.
 
 4 Clock trees and global route on P7b
-====================================
+=====================================
 
 Run P8-GR took the files of commit 7b6f204 (the P7b floorplan and the
 scan_out port buffers) through the clock trees and the global route stage

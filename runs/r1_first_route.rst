@@ -19,18 +19,18 @@ follow. The result is a routed GDS of the full design that is not clean,
 and the sign-off verdict is a failure. The figures below are the work left
 for closure.
 
-==========================  ======================  ==================================
-Step                        Figure                  Source
-==========================  ======================  ==================================
-Global-route overflow       25,405 edges            8_global_route log, last route
-Setup, ss, global route     -0.61 ns, TNS -1.67     8_global_route log, after repair
-Detailed-route violations   67,230 after 2 passes   9_detail_route log
-Macro pins without access   0 of 2,933              9_detail_route log, pin access
-Setup, ss, extracted        -0.48 ns, 15 endpoints  sign-off slack, func
-Hold, ff, extracted         -0.048 ns, 26 endpoints sign-off slack, func and shift
-Antenna nets                784                     sign-off antenna
-Cells after routing         95,428                  sign-off placement
-==========================  ======================  ==================================
+==========================  ========================  ==================================
+Step                        Figure                    Source
+==========================  ========================  ==================================
+Global-route overflow       25,405 edges              8_global_route log, last route
+Setup, ss, global route     -0.61 ns, TNS -1.67       8_global_route log, after repair
+Detailed-route violations   67,230 after 2 passes     9_detail_route log
+Macro pins without access   0 of 2,933                9_detail_route log, pin access
+Setup, ss, extracted        -0.48 ns, 15 endpoints    sign-off slack, func
+Hold, ff, extracted         -0.048 ns, 26 endpoints   sign-off slack, func and shift
+Antenna nets                784                       sign-off antenna
+Cells after routing         95,428                    sign-off placement
+==========================  ========================  ==================================
 
 The stage run times at the pinned thread counts were 977 s for the global
 route stage (8 threads), 1,610 s for detailed routing (12 threads) and

@@ -2,9 +2,9 @@
 .. r2_combined.rst    Second routed pass with the new mapping and adjustments
 .. ============================================================================
 
-==========================================================
+===========================================================
 Run R2: second routed pass, and the rounding revision on it
-==========================================================
+===========================================================
 
 1 Result
 ========

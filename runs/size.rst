@@ -32,20 +32,20 @@ The flow's synthesis (ORFS, ABC_AREA = 1, no adder map, hierarchical)
 maps adders and multipliers from plain gates for speed, which raises the
 count. The counts of run P2 at 13 bits are listed below.
 
-==================  ======  ==========  ==========
-Unit                Cells   Area (um2)  Estimate
-==================  ======  ==========  ==========
-u_ifft              48,057  314,583     19,000
-u_pre_eq            11,285  59,719      5,500
-u_tx_window         9,431   65,130      4,000
-u_ctl_parser        6,098   57,067      3,000
-u_minislot_walker   4,173   31,032      2,500
-u_scatter           4,080   29,969      4,500
-u_out_fifo          3,142   43,302      1,500 (with tx_sample)
-u_tx_sample         986     8,346
-Wrappers and resets 529     7,074
-Total               87,781  615,922     40,000
-==================  ======  ==========  ==========
+====================  ======  ==========  ==========
+Unit                  Cells   Area (um2)  Estimate
+====================  ======  ==========  ==========
+u_ifft                48,057  314,583     19,000
+u_pre_eq              11,285  59,719      5,500
+u_tx_window           9,431   65,130      4,000
+u_ctl_parser          6,098   57,067      3,000
+u_minislot_walker     4,173   31,032      2,500
+u_scatter             4,080   29,969      4,500
+u_out_fifo            3,142   43,302      1,500 (with tx_sample)
+u_tx_sample           986     8,346
+Wrappers and resets   529     7,074
+Total                 87,781  615,922     40,000
+====================  ======  ==========  ==========
 
 The IFFT holds more than half of the block. Its sixteen 13 x 16 twiddle
 products are built as two byte products each, and its register delay lines
@@ -60,20 +60,20 @@ of runs S2a to S2e traces. The project's own synthesis script (Booth
 multipliers, ABC for area within a 5.5 ns target at the typical corner)
 gave the counts below in run S2c, from the same RTL.
 
-==================  ======  ==========
-Unit                Cells   Area (um2)
-==================  ======  ==========
-u_ifft              30,136  274,434
-u_pre_eq            4,655   39,455
-u_tx_window         6,133   60,382
-u_ctl_parser        4,411   54,291
-u_minislot_walker   3,073   29,078
-u_scatter           2,815   27,043
-u_out_fifo          2,369   42,210
-u_tx_sample         684     7,734
-Wrappers and resets 512     6,755
-Total               54,788  541,382
-==================  ======  ==========
+====================  ======  ==========
+Unit                  Cells   Area (um2)
+====================  ======  ==========
+u_ifft                30,136  274,434
+u_pre_eq              4,655   39,455
+u_tx_window           6,133   60,382
+u_ctl_parser          4,411   54,291
+u_minislot_walker     3,073   29,078
+u_scatter             2,815   27,043
+u_out_fifo            2,369   42,210
+u_tx_sample           684     7,734
+Wrappers and resets   512     6,755
+Total                 54,788  541,382
+====================  ======  ==========
 
 The word width stays at 13 bits, the accepted width nearest the plan. The
 limits plan 80,000 cells and the sign-off size check allows 1.5 times
