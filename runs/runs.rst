@@ -358,3 +358,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - q1_route_repair.rst
+   * - S1
+     - b6f48d4
+     - buffer at the sample clock pin: clock trees to the final database with the route repair; sign-off slack, electrical and clocks checks only; not kept
+     - -0.066
+     - -0.07
+     - +0.037 (ff)
+     - 7,765
+     - not run
+     - n/a
+     - s1_sample_root.rst
