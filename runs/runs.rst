@@ -358,7 +358,7 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - q1_route_repair.rst
-   * - S1
+   * - K1
      - b6f48d4
      - buffer at the sample clock pin: clock trees to the final database with the route repair; sign-off slack, electrical and clocks checks only; not kept
      - -0.066
@@ -367,4 +367,4 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 7,765
      - not run
      - n/a
-     - s1_sample_root.rst
+     - k1_sample_root.rst

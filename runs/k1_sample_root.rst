@@ -1,9 +1,9 @@
 .. ============================================================================
-.. s1_sample_root.rst    Buffer at the sample clock pin
+.. k1_sample_root.rst    Buffer at the sample clock pin
 .. ============================================================================
 
 ==========================================
-Run S1: a buffer at the sample clock pin
+Run K1: a buffer at the sample clock pin
 ==========================================
 
 1 Result
@@ -20,7 +20,7 @@ port drove the whole wire.
 
 The change tried inserts a second buffer, sample_clk_pin, beside the pin
 once the trees are built, and the same wire with repeaters as the spokes
-from it to the root. Run S1 took commit b6f48d4 with that change to
+from it to the root. Run K1 took commit b6f48d4 with that change to
 flow/cts.tcl from the clock trees through the final database, with the
 route repair of run Q3, at eight threads in a second build folder, and
 sign-off's slack, electrical and clocks checks then ran on its final
@@ -35,11 +35,11 @@ The lines tried followed the spokes' repeaters in flow/cts.tcl:
     set sample_pin [rename_buffer $sample_pin sample_clk_pin sample_clk_wire]
     clock_wire [[$sample_pin getFirstOutput] getNet] [$sample_root findITerm A]
 
-The table compares S1 with run V2 and with run Q3, which is V2's route
+The table compares K1 with run V2 and with run Q3, which is V2's route
 with the present route repair.
 
 =========================================  ===========  ===========  ===========
-Figure                                     V2           Q3           S1
+Figure                                     V2           Q3           K1
 =========================================  ===========  ===========  ===========
 Overflow after repair and reroute          8,015        8,015        7,765
 Router violations after two passes         27,056       27,056       26,433
@@ -68,6 +68,6 @@ meets this path.
 The new wire's nets carry the SIGNAL type, because insert_buffer gives the
 net it creates that type and the tree builder has already run. Timing and
 sign-off's clock checks follow the clock through them all the same. The
-global route changed with the clock tree, so S1's overflow and routing
+global route changed with the clock tree, so K1's overflow and routing
 figures differ from V2's for that reason too. GDS, views and the other
-sign-off checks were not made for S1.
+sign-off checks were not made for K1.

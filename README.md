@@ -104,7 +104,7 @@ extraction read some pins up to 0.37 ns over OpenROAD's. Tried on V2's
 routed database as run Q3 and judged by sign-off's slack, electrical and
 clocks checks, it leaves 58 pins over slew at ss against 118, with setup
 (+0.048 ns) and hold (+0.033 ns) still met. The figures above are V2's
-and do not include it. A buffer at the sample clock pin, tried as run S1,
+and do not include it. A buffer at the sample clock pin, tried as run K1,
 took the sample clock's port net off the list of pins over their limits
 (29 pins over slew at ss), but its new route missed setup by 0.066 ns on
 one endpoint, so it is not in the flow.
