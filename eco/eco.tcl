@@ -379,6 +379,16 @@ foreach inst $created {
     $inst setPlacementStatus PLACED
 }
 
+# The cone keeps the drive strengths that synthesis chose without wires.
+# Each new cell over its slew or capacitance limit at ss on placement
+# parasitics goes one size up, aiming 0.1 ns under the slew limit as the
+# base's route repair does.
+source flow/drive_size.tcl
+estimate_parasitics -placement
+set_max_transition 0.9 [current_design]
+set resized [size_drivers ss_100C_1v60 4 [lmap inst $created {$inst getName}]]
+set_max_transition 1.0 [current_design]
+
 # Fill is taken out only around the new cells, and goes back after placement
 set margin [expr {20 * $dbu}]
 lassign [list 1e12 1e12 -1e12 -1e12] window_x0 window_y0 window_x1 window_y1
@@ -495,6 +505,7 @@ foreach {label value} [list \
         "Registers added"         [llength $new_flops] \
         "Cells added"             $added \
         "Cells removed"           $removed \
+        "Cells resized"           $resized \
         "Cells moved"             $moved \
         "Nets rerouted"           $rerouted \
         "Touched nets unrouted"   $unrouted \

@@ -83,56 +83,7 @@ global_route -start_incremental
 # parasitics it added 11 buffers for 1,127 pins over slew at ss (run Q1),
 # and the router then took two of their new nets round full channels, one
 # over 1.5 mm. Cells that drive a clock net keep their size.
-proc limit_drivers {} {
-    set drivers {}
-    foreach check {-max_slew -max_capacitance} {
-        sta::redirect_string_begin
-        report_check_types $check -violators -corner ss_100C_1v60
-        set text [sta::redirect_string_end]
-        foreach line [split $text "\n"] {
-            if {![string match "*VIOLATED*" $line]} {
-                continue
-            }
-            set pin [get_pins -quiet [lindex $line 0]]
-            if {$pin eq ""} {
-                continue
-            }
-            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-                dict set drivers [get_full_name [$driver instance]] 1
-            }
-        }
-    }
-    return [dict keys $drivers]
-}
-
-proc next_size {cell} {
-    if {![regexp {^(.*)_(\d+)$} $cell -> base drive]} {
-        return ""
-    }
-    set best ""
-    foreach candidate [get_lib_cells -quiet */${base}_*] {
-        set name [get_name $candidate]
-        if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> size] || $size <= $drive
-                || [get_property $candidate dont_use]} {
-            continue
-        }
-        if {$best eq "" || $size < $best_size} {
-            set best $name
-            set best_size $size
-        }
-    }
-    return $best
-}
-
-proc in_clock_tree {name} {
-    foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
+source flow/drive_size.tcl
 
 # Sizing aims under the SDC's slew limit of 1.0 ns, since sign-off's
 # extraction read pins up to 0.37 ns over OpenROAD's own (run V2)
@@ -140,24 +91,7 @@ set slew_limit  1.0
 set slew_margin 0.1
 set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
 
-for {set round 1} {$round <= 4} {incr round} {
-    set resized 0
-    foreach name [limit_drivers] {
-        if {[in_clock_tree $name]} {
-            continue
-        }
-        set inst [get_cells $name]
-        set larger [next_size [get_name [get_lib_cells -of_objects $inst]]]
-        if {$larger ne ""} {
-            replace_cell $inst $larger
-            incr resized
-        }
-    }
-    puts "Sizing round $round: $resized drivers one size up"
-    if {$resized == 0} {
-        break
-    }
-}
+size_drivers ss_100C_1v60 4
 set_max_transition $slew_limit [current_design]
 figures "Sized"
 
