@@ -368,3 +368,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - k1_sample_root.rst
+   * - X4
+     - 4627021
+     - stage pairs seeded in data-flow order: global placement to global route; not kept
+     - -0.43
+     - -5.97
+     - -0.01
+     - 17,555
+     - not run
+     - n/a
+     - x4_pair_seeds.rst
