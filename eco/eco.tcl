@@ -382,11 +382,13 @@ foreach inst $created {
 # The cone keeps the drive strengths that synthesis chose without wires.
 # Each new cell over its slew or capacitance limit at ss on placement
 # parasitics goes one size up, aiming 0.1 ns under the slew limit as the
-# base's route repair does.
+# base's route repair does. The timer names cells without the database's
+# escapes, so the list is in its names.
 source flow/drive_size.tcl
 estimate_parasitics -placement
 set_max_transition 0.9 [current_design]
-set resized [size_drivers ss_100C_1v60 4 [lmap inst $created {$inst getName}]]
+set timing_names [lmap inst $created {get_full_name [get_cells [$inst getName]]}]
+set resized [size_drivers ss_100C_1v60 4 $timing_names]
 set_max_transition 1.0 [current_design]
 
 # Fill is taken out only around the new cells, and goes back after placement
