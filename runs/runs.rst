@@ -378,3 +378,53 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - x4_pair_seeds.rst
+   * - V3
+     - f12f008
+     - make signoff from a clean checkout on a new machine, then signoff run --record on both revisions
+     - +0.048
+     - 0
+     - +0.033 (ff)
+     - 8,015
+     - 9,621
+     - 65,777
+     - v3_full_run.rst
+   * - X5
+     - 4627021, edited
+     - delay-line macros in a row along the south edge: floorplan to global route; not kept
+     - -0.99
+     - -13.54
+     - +0.02
+     - 14,380
+     - not run
+     - n/a
+     - x5_line_row.rst
+   * - X6
+     - 4627021, edited
+     - X5 with a fence for each of stage pairs 0 to 2: global placement diverged (GPL-0305); not kept
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - x5_line_row.rst
+   * - X7
+     - 4627021, edited
+     - X5 with the strips beside macros held at 5%: floorplan to global route
+     - -0.47
+     - -4.78
+     - -0.11
+     - 4,596
+     - not run
+     - n/a
+     - x5_line_row.rst
+   * - X8
+     - 4627021, edited
+     - the strips of X7 on the earlier floorplan: global placement to global route; not kept
+     - -0.46
+     - -3.51
+     - +0.02
+     - 8,598
+     - not run
+     - n/a
+     - x5_line_row.rst
