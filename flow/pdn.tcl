@@ -54,9 +54,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name   [$inst getName]
-    set master [[$inst getMaster] getName]
-    set height [expr {([[$inst getBBox] yMin] - [[$block getCoreArea] yMin]) / double($dbu)}]
-    set offset [expr {($height - [dict get $strap_offsets $master]) / $strap_pitch}]
+    set offset [expr {([[$inst getBBox] yMin] - [[$block getCoreArea] yMin]) / double($dbu) / $strap_pitch}]
     if {abs($offset - round($offset)) > 1e-4} {
         error "$name is off the met5 strap pitch"
     }
