@@ -70,9 +70,9 @@ is the top-level testbench run ``+test=NAME``.
      - Each macro hangs on the same gate and leaf as its capture registers;
        a script limits the capture registers' lateness against the macro
        pin to 0.10 ns at every corner.
-     - Clock report on the final database of run V2 with each corner's
+     - Clock report on the final database of run V3 with each corner's
        extracted parasitics (make clock_report_routed): latest capture
-       register 0.014 ns after its macro pin, every figure within its
+       register 0.015 ns after its macro pin, every figure within its
        limit at ss, tt and ff
    * - R6
      - A lead that lets the first prefix sample arrive 68 samples early
@@ -89,7 +89,7 @@ is the top-level testbench run ``+test=NAME``.
      - A macro grid for each turned instance (specification 6).
      - CI placement run fails on an unconnected supply; sign-off grid
        check (7 of 7) and static IR drop (0.92% on VSS) on the routed
-       database of run V2, with the four turned macros on their own grids
+       database of run V3, with the four turned macros on their own grids
    * - R8
      - The output buffer behind the window unit's gate loses the first
        symbol of a burst, because the IFFT writes it while the window unit
@@ -110,20 +110,24 @@ is the top-level testbench run ``+test=NAME``.
        and layer adjustments counted from the real tracks (runs RC1 and
        RC2). Run R2 combines the mapping and the adjustments: 11,079 edges
        with the clock trees. Holding the channels at 5% (run X1) gives
-       8,345 in run R3, and run V2 has 8,015. About three quarters of it
-       lie on 126 nets that cross a macro, whose ends placement left on
-       both sides of it, and the rest in full channels. Holding the delay
-       lines' channels at 30% (run X2) gave 8,187, and turning
-       u_bitload_ram to face north (run X3) 9,291. CI floorplan check of
-       channel widths (60 um at the narrowest)
+       8,345 in run R3, and runs V2 and V3 have 8,015. About three
+       quarters of it lie on nets that cross a macro, whose ends placement
+       left on both sides of it, and the rest in full channels. Holding
+       the delay lines' channels at 30% (run X2) gave 8,187, turning
+       u_bitload_ram to face north (run X3) 9,291, and seeding the IFFT's
+       stage pairs (run X4) 17,555. The delay lines in a row along the
+       south edge with the strips beside macros at 5% gave 4,596 (run
+       X7), and 1,790 with u_bitload_ram facing north (run X9), but X7's
+       full pass missed setup, so that floorplan is not in the flow. CI
+       floorplan check of channel widths (60 um at the narrowest)
    * - R10
      - A capture register 150 um from a macro data pin loads the pin with
        about 33 fF against a Liberty limit of 27.6 fF.
      - medium
      - Capture register within 100 um of wire (specification 3).
      - CI floorplan check of the distance, and the same check on the
-       final database of run V2 (416 capture registers, 25.7 um at most);
-       sign-off capacitance check in run V2: no SRAM data pin over its
+       final database of run V3 (416 capture registers, 25.7 um at most);
+       sign-off capacitance check in run V3: no SRAM data pin over its
        limit (the one pin over capacitance is the sample_clk port)
    * - S1
      - A grant dropped as late leaves its coded bits in the stream, and an

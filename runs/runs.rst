@@ -428,3 +428,23 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - x5_line_row.rst
+   * - X7 full
+     - 9062e30
+     - X7 carried through two detailed-routing passes, route repair and final database; sign-off layout and timing checks; floorplan taken out of the flow again
+     - -0.582
+     - -3.25
+     - met
+     - 4,596
+     - not run
+     - n/a
+     - x5_line_row.rst
+   * - X9
+     - 9062e30, edited
+     - X7 with u_bitload_ram facing north: floorplan to global route; not in the flow
+     - -0.23
+     - -1.72
+     - +0.01
+     - 1,790
+     - not run
+     - n/a
+     - x5_line_row.rst

@@ -2,9 +2,9 @@
 .. x5_line_row.rst    Delay-line macros in one row along the south edge
 .. ============================================================================
 
-===============================================
-Runs X5 to X8: delay-line macros in a row
-===============================================
+===================================================
+Runs X5 to X9: delay-line macros in a row, not kept
+===================================================
 
 1 Floorplan
 ===========
@@ -90,8 +90,9 @@ Hold after repair (ns)           -0.03     +0.02     -0.11     +0.02
 X7 overflows on 4,596 edges, 43% less than V3, with setup and hold after
 repair close to V3's. Crossings were counted with
 scripts/macro_crossings.tcl. The congestion maps are x5_congestion.png,
-x7_congestion.png and x8_congestion.png. X7's floorplan is in the flow
-from commit 9062e30. Its full pass is run X7 in section 4.
+x7_congestion.png and x8_congestion.png. X7's floorplan entered the flow
+as commit 9062e30 and was taken out again by commit 5fec82b after its
+full pass (section 4).
 
 3 Diagnosis
 ===========
@@ -110,4 +111,80 @@ the macro from the walker's registers in the channel above it to its
 port-0 pins on its south edge, and along the north band and the output
 buffer's channels. Turning the bit-loading macro to face north was tried
 on the old floorplan (run X3) and reshuffled the IFFT, which now has an
-area of its own. That is the next step (run X9).
+area of its own. That is the next step (run X9, section 5).
+
+4 Full pass of X7
+=================
+
+X7 was carried on in its build folder with commit 9062e30, whose
+floorplan scripts wrote a floorplan and power grid equal byte for byte to
+X7's, so the content stamps kept its placement, clock trees and global
+route. ``make all ROUTE_WITH_VIOLATIONS=1 THREADS=8`` then made the
+detailed route, the route repair, the final database, views and GDS, and
+sign-off ran the checks of the layout and timing on it (placement,
+macros, grid, routing, antenna, power, ir, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained and exceptions). DRC and the
+function checks were not run. The rounding revision was not made.
+
+========================================  ==============  ==============
+Figure                                    V3              X7
+========================================  ==============  ==============
+Global-route overflow, after repair       8,015           4,596
+Router violations after two passes        27,056          23,822
+Router violations after route repair      27,551          25,918
+Drivers sized up, rounds 1 to 4           243, 55, 13, 1  270, 63, 14, 3
+Setup at ss, route repair's own (ns)      -0.114          -0.039
+Setup at ss, func, sign-off (ns)          +0.048          -0.582
+Setup endpoints missed, sign-off          0               9
+Pins over slew at ss, sign-off            58              71
+Pins over slew at tt and ff, sign-off     0, 0            11, 5
+Pins over capacitance at ss, sign-off     1               2
+Antenna nets                              793             726
+Grid check                                7 of 7          7 of 7
+X7_EXTRA
+========================================  ==============  ==============
+
+The power grid check passed with the two turned 256-word macros on
+their own grids. Sign-off's setup miss is on the pre-equalizer's
+complex multiply (u_pre_eq/coef_i[2] to u_pre_eq/product_qi[30], 9
+endpoints, 3.25 ns in all), where the route repair's own timing read
+-0.039 ns. The worst slews are on the write data of the 512-word line
+and of the even coefficients (u_fft_d512_ram din0[0] 3.36 ns,
+u_coef_ram_even din0[27] 3.25 ns at ss), both on the 60 um channel
+between those two macros, which now carries both macros' data pins. One
+coefficient capture register drives 438.7 fF against 341.5 fF. None of
+these was traced further. The layout picture is x7_routed.png.
+
+Because the floorplan misses setup and adds pins over slew that V3 does
+not have, it was taken out of the flow, so that the flow rebuilds the
+design of the records.
+
+5 Bit-loading macro facing north on the row floorplan (X9)
+===========================================================
+
+X9 took X7's floorplan (commit 9062e30) and turned u_bitload_ram from MY
+to R180, so that its data edge faces the channel under the odd
+coefficients, where the walker's registers lie. It ran from the
+floorplan through the global route at three threads.
+
+===============================  ========  ========
+Figure                           X7        X9
+===============================  ========  ========
+Overflow, met1                   924       506
+Overflow, met2                   2,234     634
+Overflow, met3                   851       542
+Overflow, met4                   587       108
+Overflow, total                  4,596     1,790
+Nets across u_bitload_ram        76        26
+Nets across any macro            193       124
+Gcell lengths inside macros      3,681     1,217
+Setup after repair (ns)          -0.47     -0.23
+Hold after repair (ns)           -0.11     +0.01
+===============================  ========  ========
+
+This is the lowest overflow of the project, 78% under V3's. Its
+congestion map (x9_congestion.png) shows what is left in the channel
+between u_coef_ram_odd and u_bitload_ram, whose data edges now face each
+other across 120 um, and in the north-west corner. X9 was not carried
+past the global route. It is the floorplan to build on once the setup
+miss and the slews of X7's full pass are traced.

@@ -9,22 +9,26 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Routed layout, run V2](runs/routed.png)
+![Routed layout, run V3](runs/routed.png)
 
 The block is not signed off. Its global route still overflows, so both
 revisions are routed as first passes, and their sign-off runs end open
 with every failure on a row of signoff/pending. The views serve the chip's
 floorplan and early timing, not its sign-off. Release 1.0 (tag v1.0) is
-the build of run V1. The figures below are those of run V2, which adds
-the gate-by-gate scan order, a root buffer behind each macro-group clock
-gate and the repair on the routed database.
+the build of run V1. The figures below are those of run V3, a full build
+from a clean checkout of commit f12f008 on a new machine.
+
+A floorplan with the IFFT's three delay-line macros in one row along the
+south edge cut the overflow to 4,596 edges (run X7), and to 1,790 with the
+bit-loading macro facing north as well (run X9). It is not in the flow,
+because its first full pass missed setup, as described under Status.
 
 ## Targets
 
-The table gives each target of the specification against run V2: a
-`make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` of commit e886bfc in a
+The table gives each target of the specification against run V3: a
+`make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` of commit f12f008 in a
 clean checkout with build/ empty, followed by `signoff run --record` on
-each revision (runs/v2_full_run.rst). The rounding revision is the layout
+each revision (runs/v3_full_run.rst). The rounding revision is the layout
 ECO of that base. Runs are listed in runs/runs.rst.
 
 | Target | Limit | Base | Rounding revision | Status |
@@ -37,16 +41,16 @@ ECO of that base. Runs are listed in runs/runs.rst.
 | Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells | 54,967 synthesized | met (size check) |
 | Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
 | Utilization | 46% at RTL freeze | 40.6% at start, 50.1% routed | 50.2% routed | met (floorplan check) |
-| Global-route overflow | zero | 8,015 edges with the clock trees | the base's route | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 17,189 router markers, 9,626 DRC markers, 1,351 shorts, 791 antenna nets | 17,159, 9,653, 1,378 and 792 | open |
-| Setup at ss 1.60 V 100 C | met | +0.047 ns (func), +0.335 ns (shift) | +0.042 ns, +0.261 ns | met |
-| Hold at ss, tt and ff | met | +0.204, +0.096, +0.034 ns | +0.204, +0.096, +0.034 ns | met |
-| Slew and capacitance | Liberty and SDC limits | 118 pins over slew at ss, none at tt or ff, 1 over capacitance | 120 at ss, 2 at tt, 2 over capacitance | open |
+| Global-route overflow | zero | 8,015 edges with the clock trees (4,596 on the new floorplan, run X7) | the base's route | open, three attempts missed |
+| Routing, DRC, LVS, antennas | clean | 17,118 router markers, 9,621 DRC markers, 1,329 shorts, 793 antenna nets | 17,183, 9,654, 1,358 and 794 | open |
+| Setup at ss 1.60 V 100 C | met | +0.048 ns (func), +0.339 ns (shift) | +0.043 ns, +0.255 ns | met |
+| Hold at ss, tt and ff | met | +0.209, +0.098, +0.033 ns | +0.210, +0.098, +0.033 ns | met |
+| Slew and capacitance | Liberty and SDC limits | 58 pins over slew at ss, none at tt or ff, 1 over capacitance | 63 at ss, none at tt, 1 over capacitance | open |
 | Clock pin slew | 150 ps at tt | none over | none over | met |
-| SRAM capture lateness | at most 0.10 ns | 0.014 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
-| Static IR drop | 3% per rail | 0.92% (VSS, 16.6 mV), 0.67% (VDD) at 148.8 mW | 0.93% at 148.9 mW | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +9.20 ns, 43.6%, every leaf | +4.17 ns, 44.7%, every leaf | met |
-| Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved | met |
+| SRAM capture lateness | at most 0.10 ns | 0.015 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
+| Static IR drop | 3% per rail | 0.92% (VSS, 16.6 mV) at 148.8 mW | 0.93% at 148.9 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +9.20 ns, 43.6%, every leaf | +4.14 ns, 44.8%, every leaf | met |
+| Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved, 2 resized | met |
 
 ## Status
 
@@ -57,7 +61,7 @@ within a delay target: the frozen RTL gives 54,788 cells of 541,382 um2
 where ORFS's scripts gave 87,781 of 615,922, and starts at 40.6% of the
 frozen outline.
 
-Closed in run V2: the specification, the reference model and its cases,
+Closed in run V3: the specification, the reference model and its cases,
 the RTL, the self-checking testbench, coverage, the gating-rule check,
 equivalence of the final netlist to the synthesized one and to the RTL,
 gate-level simulation, crossings, setup and hold in both modes at every
@@ -75,39 +79,45 @@ revisions:
 
 | Row | Figure | Cause |
 |---|---|---|
-| global_route_overflow | 8,015 edges | 126 nets cross a macro (about three quarters of the overflow), because placement puts a net's ends on both sides of a macro and lays the IFFT's stage pairs out of data-flow order; the rest lies in full channels |
-| routing | 27,468 router violations, 17,189 markers, 5,432 shorts | first-pass detailed route on the overflowing global route |
-| drc | 9,626 markers (revision 9,653) | the same |
-| lvs | 1,351 shorts (1,378), 9,954 wires touching a macro's inner met1 | the same |
-| antenna | 791 nets (792) | no diode repair on a route that crosses macros |
-| electrical | 118 pins over slew at ss, 1 over capacitance (revision 120 and 2, 2 at tt) | the tree builder moved the sample clock's root buffer 940 um from its pin, and no repeaters drive the wire to it; the rest are nets that detour round full channels; in the revision, the ECO's new cells |
+| global_route_overflow | 8,015 edges (run V3), 4,596 on the new floorplan (run X7) | on the earlier floorplan, IFFT buses that cross the delay-line macros; on the new one, mostly the walker's nets across u_bitload_ram and the output buffer's channels |
+| routing | 27,551 router violations, 17,118 markers, 5,553 shorts | first-pass detailed route on the overflowing global route |
+| drc | 9,621 markers (revision 9,654) | the same |
+| lvs | 1,329 shorts (1,358), 9,954 wires touching a macro's inner met1 | the same |
+| antenna | 793 nets (794) | no diode repair on a route that crosses macros |
+| electrical | 58 pins over slew at ss, 1 over capacitance (revision 63 and 1) | the tree builder moved the sample clock's root buffer 940 um from its pin, and no repeaters drive the wire to it; leaf buffers of one IFFT clock branch; drivers with no larger size |
 | mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove; one holds a clock gate open, which `make gate_rules` catches |
 
-The rounding revision (eco/) ran on the base of run V2. Its tests pass
-(`make eco_test` in V2's build folder: mean output error -0.0012 LSB
-against -0.4931 LSB truncated), its
-netlist is proved equal to the patched RTL's, and its sign-off run checks
-its ports, pins, pin order, outline and clock tree against the base
-([frozen]).
+The rounding revision (eco/) ran on the base of run V3. Its tests pass
+(`make eco_test`: mean output error -0.0012 LSB against -0.4931 LSB
+truncated), its netlist is proved equal to the patched RTL's, and its
+sign-off run checks its ports, pins, pin order, outline and clock tree
+against the base ([frozen]). Its two new cells that were over their
+limits on placement parasitics are now sized one step up.
 
-In run V2 the `--record` runs ended SIGNOFF OPEN with 22 checks passed
-on the base and 23 on the revision, each open on the rows
-above only. The runs inside `make signoff`, made before the pending rows
-were renewed, failed on the slack row (nothing failed under it any more)
-and on the record of the earlier figures. The lock check, which passes in
-the working tree, had no locked files to compare in the fresh clone. The
-project's own checks passed on both final databases.
+In run V3 the base's `--record` run ended SIGNOFF OPEN with 22 checks
+passed, open on the rows above only. The revision's `--record` run ended
+SIGNOFF FAIL: its rtl check reported 1,985 registers whose next states
+differ from the patched RTL, all in units that the change does not touch,
+while the revision's sign-off run inside `make signoff`, on the same files,
+passed that check and ended SIGNOFF OPEN with 24 checks passed, open on
+the rows above only. The failing run was made while the machine carried
+more threads than it has cores, and its cause in the tool was not traced
+(runs/v3_full_run.rst). The base's run inside `make signoff` ended OPEN
+with 23 passed. The project's own checks passed on both final databases.
 
-One flow change has been made since run V2. The route repair sizes
-drivers for 0.9 ns of slew, 0.1 ns under the limit, because sign-off's
-extraction read some pins up to 0.37 ns over OpenROAD's. Tried on V2's
-routed database as run Q3 and judged by sign-off's slack, electrical and
-clocks checks, it leaves 58 pins over slew at ss against 118, with setup
-(+0.048 ns) and hold (+0.033 ns) still met. The figures above are V2's
-and do not include it. A buffer at the sample clock pin, tried as run K1,
-took the sample clock's port net off the list of pins over their limits
-(29 pins over slew at ss), but its new route missed setup by 0.066 ns on
-one endpoint, so it is not in the flow.
+The global-route overflow was attacked again from the placement of the
+IFFT, which holds half of the cell area. Seeding its stage pairs in
+data-flow order (run X4) and fencing them (run X6) did not hold them. A
+floorplan with the three delay-line macros in a row along the south edge
+and every strip beside a macro held at 5% (run X7) gave the IFFT one area
+and cut the overflow to 4,596 edges, and turning the bit-loading macro to
+face north on it (run X9) to 1,790 edges, with setup at -0.23 ns after
+repair at the global route. X7's full pass, with two detailed-routing
+passes, then missed setup at ss by 0.582 ns on the pre-equalizer's
+multiply (9 endpoints), had 71 pins over slew at ss and 11 at tt, a port
+skew of 0.71 ns against 0.5 ns and 15 clock pins at 162 ps against
+150 ps at tt, so the floorplan was taken out of the flow again until those
+are traced (runs/x5_line_row.rst). The flow rebuilds run V3's design.
 
 ## Use
 
@@ -126,12 +136,12 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make detail_route` | detailed routing |
 | `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again |
 | `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
-| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V2: the route keeps its overflow and violations |
+| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V3: the route keeps its overflow and violations |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
-| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (about 2 hours 37 minutes in run V2, from its stage times; the setting stays until the global route closes) |
+| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (about 2 hours 37 minutes in run V2 and 3 hours in run V3, which shared the machine with other runs; the setting stays until the global route closes) |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
 | `make eco_synth`, `make eco`, `make eco_views`, `make eco_gds` | synthesis of the revision, the layout ECO on build/flow/final.odb to build/eco/final.odb, its views and GDS |
 | `make eco_checks` | reset and scan simulations, floorplan check, slack at the changed registers and the room before and after, on the revision |
