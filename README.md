@@ -41,7 +41,7 @@ ECO of that base. Runs are listed in runs/runs.rst.
 | Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells | 54,967 synthesized | met (size check) |
 | Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
 | Utilization | 46% at RTL freeze | 40.6% at start, 50.1% routed | 50.2% routed | met (floorplan check) |
-| Global-route overflow | zero | 8,015 edges with the clock trees (4,596 on the new floorplan, run X7) | the base's route | open, three attempts missed |
+| Global-route overflow | zero | 8,015 edges with the clock trees (1,790 on a floorplan not in the flow, run X9) | the base's route | open, three attempts missed |
 | Routing, DRC, LVS, antennas | clean | 17,118 router markers, 9,621 DRC markers, 1,329 shorts, 793 antenna nets | 17,183, 9,654, 1,358 and 794 | open |
 | Setup at ss 1.60 V 100 C | met | +0.048 ns (func), +0.339 ns (shift) | +0.043 ns, +0.255 ns | met |
 | Hold at ss, tt and ff | met | +0.209, +0.098, +0.033 ns | +0.210, +0.098, +0.033 ns | met |
@@ -79,7 +79,7 @@ revisions:
 
 | Row | Figure | Cause |
 |---|---|---|
-| global_route_overflow | 8,015 edges (run V3), 4,596 on the new floorplan (run X7) | on the earlier floorplan, IFFT buses that cross the delay-line macros; on the new one, mostly the walker's nets across u_bitload_ram and the output buffer's channels |
+| global_route_overflow | 8,015 edges (run V3); 4,596 and 1,790 on the delay-line row floorplan (runs X7 and X9), not in the flow | IFFT buses that cross the delay-line macros, which the row floorplan removes; on that floorplan, the channel between the odd coefficients and the bit-loading macro |
 | routing | 27,551 router violations, 17,118 markers, 5,553 shorts | first-pass detailed route on the overflowing global route |
 | drc | 9,621 markers (revision 9,654) | the same |
 | lvs | 1,329 shorts (1,358), 9,954 wires touching a macro's inner met1 | the same |
