@@ -436,7 +436,7 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - met
      - 4,596
      - not run
-     - n/a
+     - 65,936
      - x5_line_row.rst
    * - X9
      - 9062e30, edited

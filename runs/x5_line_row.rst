@@ -141,7 +141,14 @@ Pins over slew at tt and ff, sign-off     0, 0            11, 5
 Pins over capacitance at ss, sign-off     1               2
 Antenna nets                              793             726
 Grid check                                7 of 7          7 of 7
-X7_EXTRA
+Router markers in sign-off                17,118          17,314
+Shorts in sign-off's routing check        5,553           5,538
+LVS shorts                                1,329           1,373
+Wires touching a macro's inner met1       9,954           5,425
+Port skew, core_clk at ss (ns)            within 0.5      0.707
+Clock pins over 150 ps at tt              0               15
+Cell area (um2)                           752,281         758,332
+IR drop, VSS                              0.92%           0.94%
 ========================================  ==============  ==============
 
 The power grid check passed with the two turned 256-word macros on
@@ -153,7 +160,13 @@ and of the even coefficients (u_fft_d512_ram din0[0] 3.36 ns,
 u_coef_ram_even din0[27] 3.25 ns at ss), both on the 60 um channel
 between those two macros, which now carries both macros' data pins. One
 coefficient capture register drives 438.7 fF against 341.5 fF. None of
-these was traced further. The layout picture is x7_routed.png.
+these was traced further. The clocks check also failed, on the core
+clock's port skew (55 of 695 port registers beyond 0.5 ns of the mean)
+and on 15 clock pins of the IFFT's 64-word register line at 162 ps
+against 150 ps at tt. Sign-off's routing check found as many markers as
+in V3 although the overflow fell by 43%, so the two first passes of the
+detailed route say little about how the floorplan would route to the
+end. The layout picture is x7_routed.png.
 
 Because the floorplan misses setup and adds pins over slew that V3 does
 not have, it was taken out of the flow, so that the flow rebuilds the
