@@ -141,7 +141,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
-| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (about 2 hours 37 minutes in run V2 and 3 hours in run V3, which shared the machine with other runs; the setting stays until the global route closes) |
+| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (about 2 hours 37 minutes in run V2, from its stage times; run V3 shared the machine with other runs and took longer; the setting stays until the global route closes) |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
 | `make eco_synth`, `make eco`, `make eco_views`, `make eco_gds` | synthesis of the revision, the layout ECO on build/flow/final.odb to build/eco/final.odb, its views and GDS |
 | `make eco_checks` | reset and scan simulations, floorplan check, slack at the changed registers and the room before and after, on the revision |
