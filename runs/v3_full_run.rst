@@ -89,7 +89,7 @@ Revision LVS shorts                         1,378           1,358
 Revision pins over slew at ss               120             63
 Revision pins over slew at tt               2               0
 Revision pins over capacitance at ss        2               1
-Revision cells resized by the change        0               2
+Revision sizing steps on new cells          0               2
 ==========================================  ==============  ==============
 
 3 Open at the end of V3

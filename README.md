@@ -50,7 +50,7 @@ ECO of that base. Runs are listed in runs/runs.rst.
 | SRAM capture lateness | at most 0.10 ns | 0.015 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
 | Static IR drop | 3% per rail | 0.92% (VSS, 16.6 mV) at 148.8 mW | 0.93% at 148.9 mW | met |
 | Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +9.20 ns, 43.6%, every leaf | +4.14 ns, 44.8%, every leaf | met |
-| Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved, 2 resized | met |
+| Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved, two sizing steps | met |
 
 ## Status
 
@@ -91,8 +91,9 @@ The rounding revision (eco/) ran on the base of run V3. Its tests pass
 (`make eco_test`: mean output error -0.0012 LSB against -0.4931 LSB
 truncated), its netlist is proved equal to the patched RTL's, and its
 sign-off run checks its ports, pins, pin order, outline and clock tree
-against the base ([frozen]). Its two new cells that were over their
-limits on placement parasitics are now sized one step up.
+against the base ([frozen]). Its new cells are now sized up where they
+were over their limits on placement parasitics (two sizing steps in run
+V3, which eco_figures.txt lists as cells resized).
 
 In run V3 the base's `--record` run ended SIGNOFF OPEN with 22 checks
 passed, open on the rows above only. The revision's `--record` run ended
