@@ -91,7 +91,7 @@ X7 overflows on 4,596 edges, 43% less than V3, with setup and hold after
 repair close to V3's. Crossings were counted with
 scripts/macro_crossings.tcl. The congestion maps are x5_congestion.png,
 x7_congestion.png and x8_congestion.png. X7's floorplan entered the flow
-as commit 9062e30 and was taken out again by commit 5fec82b after its
+as commit 9062e30 and was taken out again by commit 161421c after its
 full pass (section 4).
 
 3 Diagnosis
