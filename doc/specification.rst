@@ -432,10 +432,11 @@ never resets the design.
 
 The floorplan follows the data from west to east, with control from the
 north. The front end (scatter, walker, pre-equalizer, bit-loading and
-coefficient macros) lies in the west third. The IFFT and its three delay-line
-macros lie in the centre. The output buffer macros lie in the north-east,
-above the window unit, the output FIFO and the tx pins on the east edge north
-of the keep-out. The parser lies under its pins in the north-west.
+coefficient macros) lies in the west third. The IFFT's three delay-line
+macros stand in one row along the south edge, and the IFFT lies in the area
+above them. The output buffer macros lie in the north-east, above the window
+unit, the output FIFO and the tx pins on the east edge north of the keep-out.
+The parser lies under its pins in the north-west.
 
 The south-east corner, a quarter of the width by a third of the height, is
 kept out for the transmit DAC's PLL. It gets a hard placement blockage, a
@@ -446,23 +447,32 @@ keep-out, 46% at the start. The start is the netlist that placement begins
 from, so each flip-flop counts at the size of the scan twin that replaces it
 at the floorplan. The outline is about 1.4:1. The macros fill about
 65% of it, so four of the seven 512x32 macros are turned by 90 degrees to
-pack. Every macro edge whose data pins are in use faces a channel of at least
-60 um, because about 50 nets leave a data edge and a 35 um channel has about
+pack. The three 256x32 macros are turned as well: the two delay lines, so
+that the three lines fit in one row with their write edges facing west and
+their read edges east, and the bit-loading macro, so that its data edge
+faces east like the even coefficients' below it. Every macro edge whose
+data pins are in use faces a channel of at least 60 um, because about 50 nets leave a data edge and a 35 um channel has about
 100 usable horizontal tracks. Edges that carry only tie-offs go back to back
 across narrow gaps. Each capture register is within 100 um of wire of its
 macro's data pin, because the pin's Liberty capacitance limit is 27.6 fF.
 
 The SRAM views block met1 to met4 over the whole macro, so every signal
-between units passes through a channel or a band at the core edge. The odd
-coefficient macro therefore sits flush with the north edge and faces its
-data pins south, into a channel over the bit-loading macro's tie-off edge,
-and the control and status pins sit over the channel east of the west
-column. The turned output-buffer macros stand on the strap pitch at least
+between units passes through a channel or a band at the core edge. The west
+column therefore turns the data edges of the even coefficient and
+bit-loading macros east, towards the area where the walker, the scatter
+and the pre-equalizer lie, so that no unit that reads them has cells on
+both sides of a macro. The bit-loading macro stands midway between the
+coefficient macros. The odd coefficient macro sits flush with the north
+edge and faces its data pins south, into a channel over the bit-loading
+macro's tie-off edge, and the control and status pins sit over the channel
+east of the west column. The turned output-buffer macros stand on the strap pitch at least
 20 um below the north edge. The band above them is the only route across the
 north of the block between the parser and the output buffer, so it has no
 rows and takes no cells. From the timing-driven placement on, every gap of up
-to 90 um between macros is held at 5% placement density, so that it keeps
-its tracks for the data pins' nets and for routes past the macros.
+to 90 um between two macros, or between a macro and the core edge, the
+keep-out or the band, is held at 5% placement density, so that it keeps its
+tracks for the data pins' nets and for routes past the macros. Cells placed
+in such a gap join their unit across the macro beside it.
 
 6 Power grid
 ============
@@ -472,12 +482,15 @@ vertically between the macros and stop at them and at the keep-out. met5
 straps, 1.6 um wide, run horizontally across the whole die in VDD and VSS
 pairs at a pitch of 27.995 um, over the macros and the keep-out. A macro in
 the kit's orientation has vertical met4 supply strips, which every met5 strap
-crosses. A turned macro has its strips horizontal, parallel to met5. Its two
-vccd1 strips lie 671.84 um apart, 24 strap pitches, and its upper vssd1 strip
-3.4 um above the upper vccd1 strip, so a turned macro is placed on the strap
-pitch, where three of its strips lie under straps of their own net. Each turned instance
-has a macro grid of its own that connects those straps to its strips, and
-the power grid stage stops with an error if a turned macro is off the pitch.
+crosses. A turned macro has its strips horizontal, parallel to met5. The
+512x32 macro's two vccd1 strips lie 671.84 um apart, 24 strap pitches, and its
+upper vssd1 strip 3.4 um above the upper vccd1 strip, so it is placed on the
+strap pitch, where three of its strips lie under straps of their own net. The
+256x32 macro's strips lie 468.52 um apart, off the pitch, so it is placed
+7.395 um above the pitch, where its upper vccd1 and vssd1 strips and its lower
+vssd1 strip lie under straps of their own net. Each turned instance has a
+macro grid of its own that connects those straps to its strips, and the power
+grid stage stops with an error if a turned macro is off its position.
 
 The block's power pins are the met5 straps' ends on the west and east edges,
 where the chip's ring joins them, and the IR analysis feeds the grid there

@@ -36,8 +36,12 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Global placement leaves some cells over the keep-out and over macros,
+# where no row is. The placer's default reach of 500 sites and 100 rows
+# left four registers of the 64-word line unplaced in run X11 (DPL-0036),
+# 500 um into the keep-out. Twice that reach places them at its edge.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 global_connect

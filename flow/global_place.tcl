@@ -138,6 +138,46 @@ foreach a $macros {
     }
 }
 
+# Strips of up to 90 um between a macro and the core edge, the keep-out or
+# the band over the turned macros are held the same way. Cells placed
+# there join their unit across the macro beside them.
+set obstacles {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        lappend obstacles [$blockage getBBox]
+    }
+}
+set core [$block getCoreArea]
+foreach a $macros {
+    set strips {}
+    foreach b $obstacles {
+        set x_overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+        set y_overlap [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+        if {$y_overlap > 0 && [$b xMin] > [$a xMax] && [$b xMin] - [$a xMax] <= $narrow} {
+            lappend strips [list [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]
+        }
+        if {$x_overlap > 0 && [$b yMin] > [$a yMax] && [$b yMin] - [$a yMax] <= $narrow} {
+            lappend strips [list [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]
+        }
+        if {$x_overlap > 0 && [$a yMin] > [$b yMax] && [$a yMin] - [$b yMax] <= $narrow} {
+            lappend strips [list [expr {max([$a xMin], [$b xMin])}] [$b yMax] [expr {min([$a xMax], [$b xMax])}] [$a yMin]]
+        }
+    }
+    foreach {low high} [list [$core xMin] [$a xMin]  [$a xMax] [$core xMax]] {
+        if {$high > $low && $high - $low <= $narrow} {
+            lappend strips [list $low [$a yMin] $high [$a yMax]]
+        }
+    }
+    foreach {low high} [list [$core yMin] [$a yMin]  [$a yMax] [$core yMax]] {
+        if {$high > $low && $high - $low <= $narrow} {
+            lappend strips [list [$a xMin] $low [$a xMax] $high]
+        }
+    }
+    foreach region $strips {
+        create_blockage -max_density $channel_density -region [lmap value $region {expr {$value / double($dbu)}}]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------

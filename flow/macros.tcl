@@ -47,12 +47,14 @@ proc align_top {y height direction} {
     return [expr {$steps * 6.9 + 0.8 - $height}]
 }
 
-# Turned macros sit on the met5 strap pitch from the core's lower edge
-proc on_strap_pitch {y direction} {
-    global y0 strap_pitch
-    set steps [expr {($y - $y0) / $strap_pitch}]
+# Turned macros sit on the met5 strap pitch from the core's lower edge, at
+# their master's offset
+proc on_strap_pitch {y direction {master sky130_sram_2kbyte_1rw1r_32x512_8}} {
+    global y0 strap_pitch strap_offsets
+    set offset [dict get $strap_offsets $master]
+    set steps [expr {($y - $y0 - $offset) / $strap_pitch}]
     set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-    return [expr {$y0 + $steps * $strap_pitch}]
+    return [expr {$y0 + $steps * $strap_pitch + $offset}]
 }
 
 proc place_sram {name orient x y} {
@@ -68,19 +70,23 @@ proc place_sram {name orient x y} {
 # ----------------------------------------------------------------------------
 
 # The even coefficients turn their data edge east, towards the
-# pre-equalizer. The bit-loading macro faces down into the band where the
-# coded bits enter. The odd coefficients sit flush with the north edge and
-# face down into a channel over the bit-loading macro's tie-off edge, so
-# their read data reach the pre-equalizer without crossing the macro.
-set west_slack [expr {$y1 - $y0 - $long_w - $short_h - $long_h - 2 * $channel}]
-set coded_band [expr {$channel + 0.6 * $west_slack}]
-
+# pre-equalizer. The bit-loading macro stands turned above them, midway
+# between the two coefficient macros, with its data edge east as well and
+# its control edge south, so that the walker, the scatter and the
+# pre-equalizer share one area east of the column. Facing north into the
+# channel under the odd coefficients (run X9), its data and theirs shared
+# that channel, and the units that read them had cells on both sides of
+# the macro. The odd coefficients sit flush with the north edge and face
+# down into a channel over the bit-loading macro's tie-off edge, so their
+# read data reach the pre-equalizer without crossing the macro.
 set coef_even_y $y0
-set bitload_y   [align_top [expr {$coef_even_y + $long_w + $coded_band}] $short_h up]
 set coef_odd_y  [expr {$y1 - $long_h}]
+set bitload_master [[[dict get $srams u_bitload_ram] getMaster] getName]
+set bitload_gap [expr {($coef_odd_y - ($coef_even_y + $long_w) - $short_w) / 2}]
+set bitload_y   [on_strap_pitch [expr {$coef_even_y + $long_w + $bitload_gap}] down $bitload_master]
 
 place_sram u_coef_ram_even MYR90 $x0 $coef_even_y
-place_sram u_bitload_ram   MY    $x0 $bitload_y
+place_sram u_bitload_ram   R90   $x0 $bitload_y
 place_sram u_coef_ram_odd  MY    $x0 $coef_odd_y
 
 # ----------------------------------------------------------------------------
@@ -113,22 +119,25 @@ set north_band [list $turned_west_x [expr {$turned_y + $long_w}] [expr {$turned_
 create_blockage -region $north_band
 
 # ----------------------------------------------------------------------------
-# Centre: IFFT delay lines
+# South: IFFT delay lines
 # ----------------------------------------------------------------------------
 
-# The 512-word line is turned, so its write edge faces the pre-equalizer and
-# its read edge faces the two shorter lines. Those stand clear of the
-# keep-out and of the lower output buffer macro.
-set stack_right [expr {min($keepout_x - $channel, $obuf_east_x - $channel)}]
-set stack_x     [expr {$stack_right - $short_w}]
-set d512_x      [expr {$stack_x - $channel - $long_h}]
-set d512_y      [on_strap_pitch [expr {$y0 + $edge_gap}] up]
-set d256_y      [align_top [expr {$y0 + $channel}] $short_h up]
-set d128_y      [align_top [expr {$d256_y + $short_h + $channel}] $short_h up]
+# The three lines stand in one row along the south edge, each turned so
+# that its write edge faces west and its read edge east, with a channel
+# between neighbours. The IFFT then has one area above the row, from the
+# pre-equalizer in the west to the window unit in the north-east. With the
+# 256-word lines stacked in the centre, its stage pairs were placed in the
+# pockets round them and their buses crossed the macros (runs X3 to X5).
+set short_master [[[dict get $srams u_fft_d256_ram] getMaster] getName]
+set d512_x  [expr {$x0 + $long_h + $channel}]
+set d256_x  [expr {$d512_x + $long_h + $channel}]
+set d128_x  [expr {$d256_x + $short_h + $channel}]
+set d512_y  [on_strap_pitch [expr {$y0 + $edge_gap}] up]
+set short_y [on_strap_pitch [expr {$y0 + $edge_gap}] up $short_master]
 
-place_sram u_fft_d512_ram R270 $d512_x  $d512_y
-place_sram u_fft_d256_ram R0   $stack_x $d256_y
-place_sram u_fft_d128_ram R0   $stack_x $d128_y
+place_sram u_fft_d512_ram R270 $d512_x $d512_y
+place_sram u_fft_d256_ram R270 $d256_x $short_y
+place_sram u_fft_d128_ram R270 $d128_x $short_y
 
 # ----------------------------------------------------------------------------
 # Channel checks

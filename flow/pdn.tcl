@@ -54,7 +54,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set name   [$inst getName]
-    set offset [expr {([[$inst getBBox] yMin] - [[$block getCoreArea] yMin]) / double($dbu) / $strap_pitch}]
+    set master [[$inst getMaster] getName]
+    set height [expr {([[$inst getBBox] yMin] - [[$block getCoreArea] yMin]) / double($dbu)}]
+    set offset [expr {($height - [dict get $strap_offsets $master]) / $strap_pitch}]
     if {abs($offset - round($offset)) > 1e-4} {
         error "$name is off the met5 strap pitch"
     }

@@ -32,6 +32,7 @@ LARGE_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SMALL_MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 MACRO_COUNT = {LARGE_MACRO: 7, SMALL_MACRO: 3}
 TURNED_LARGE = 4
+TURNED_SMALL = 3
 TURNED = {"R90", "R270", "MXR90", "MYR90"}
 
 CHANNEL_UM = 60.0
@@ -331,27 +332,26 @@ def check_pins(design):
 def check_macros(design):
     problems = []
     counts = {}
-    turned = 0
+    turned = {LARGE_MACRO: 0, SMALL_MACRO: 0}
     for macro in design.macros:
         name = macro.getMaster().getName()
         counts[name] = counts.get(name, 0) + 1
         orient = macro.getOrient()
         if not macro.isPlaced():
             problems.append(f"{plain(macro.getName())} is not placed")
-        if orient in TURNED:
-            if name == LARGE_MACRO:
-                turned += 1
-            else:
-                problems.append(f"{plain(macro.getName())} ({name}) is turned to {orient}")
+        if orient in TURNED and name in turned:
+            turned[name] += 1
     for name, wanted in MACRO_COUNT.items():
         if counts.get(name, 0) != wanted:
             problems.append(f"{counts.get(name, 0)} of {name}, planned {wanted}")
     for name in counts:
         if name not in MACRO_COUNT:
             problems.append(f"unplanned macro {name}")
-    if turned != TURNED_LARGE:
-        problems.append(f"{turned} of the {LARGE_MACRO} are turned by 90 degrees, planned {TURNED_LARGE}")
-    return not problems, f"{len(design.macros)} macros, {turned} turned", problems
+    for name, wanted in ((LARGE_MACRO, TURNED_LARGE), (SMALL_MACRO, TURNED_SMALL)):
+        if turned[name] != wanted:
+            problems.append(f"{turned[name]} of the {name} are turned by 90 degrees, planned {wanted}")
+    total = sum(turned.values())
+    return not problems, f"{len(design.macros)} macros, {total} turned", problems
 
 
 def data_edges(design, macro):
