@@ -33,9 +33,9 @@ is the top-level testbench run ``+test=NAME``.
      - In test_mode each reset and each reset copy comes straight from its
        pin (specification 4.4).
      - Scan shift simulation through all nine chains with both reset pins
-       inactive (scripts/scan_shift.py) on the final database of run V2:
-       10,693 flops shifted, no mismatch; sign-off crossings check in both
-       modes in run V2.
+       inactive (scripts/scan_shift.py) on the final database of run V4:
+       10,693 flops shifted, no mismatch; sign-off
+       crossings check in both modes in run V4 (9 of 9 items).
    * - R2
      - An encoder underrun in mid-symbol leaves the rest of that symbol's
        bits in the stream, so every later symbol is misaligned. A burst
@@ -70,10 +70,10 @@ is the top-level testbench run ``+test=NAME``.
      - Each macro hangs on the same gate and leaf as its capture registers;
        a script limits the capture registers' lateness against the macro
        pin to 0.10 ns at every corner.
-     - Clock report on the final database of run V3 with each corner's
+     - Clock report on the final database of run V4 with each corner's
        extracted parasitics (make clock_report_routed): latest capture
-       register 0.015 ns after its macro pin, every figure within its
-       limit at ss, tt and ff
+       register 0.053 ns after its macro pin (u_fft_d512_ram clk0 at ss),
+       every figure within its limit at ss, tt and ff
    * - R6
      - A lead that lets the first prefix sample arrive 68 samples early
        gives later symbols of a burst 2,174 cycles of latency, because the
@@ -88,8 +88,10 @@ is the top-level testbench run ``+test=NAME``.
      - high
      - A macro grid for each turned instance (specification 6).
      - CI placement run fails on an unconnected supply; sign-off grid
-       check (7 of 7) and static IR drop (0.92% on VSS) on the routed
-       database of run V3, with the four turned macros on their own grids
+       check (7 of 7) and static IR drop (0.96% on VSS) on the routed
+       database of run V4, with the seven turned macros (four 512x32 and
+       three 256x32, the latter 7.395 um above the strap pitch) on their
+       own grids
    * - R8
      - The output buffer behind the window unit's gate loses the first
        symbol of a burst, because the IFFT writes it while the window unit
@@ -117,18 +119,23 @@ is the top-level testbench run ``+test=NAME``.
        u_bitload_ram to face north (run X3) 9,291, and seeding the IFFT's
        stage pairs (run X4) 17,555. The delay lines in a row along the
        south edge with the strips beside macros at 5% gave 4,596 (run
-       X7), and 1,790 with u_bitload_ram facing north (run X9), but X7's
-       full pass missed setup, so that floorplan is not in the flow. CI
-       floorplan check of channel widths (60 um at the narrowest)
+       X7), and 1,790 with u_bitload_ram facing north (run X9). With
+       u_bitload_ram turned to face east instead, so that its data no
+       longer shares a channel with the odd coefficients and its readers
+       lie in one area (run X11, in the flow since commit e0350df), 262
+       edges, and run V4 built it in full: no wire touches a macro's
+       inner met1, and the router's first two passes left 15,369
+       violations against V3's 27,056. CI floorplan check of channel
+       widths (60 um at the narrowest)
    * - R10
      - A capture register 150 um from a macro data pin loads the pin with
        about 33 fF against a Liberty limit of 27.6 fF.
      - medium
      - Capture register within 100 um of wire (specification 3).
      - CI floorplan check of the distance, and the same check on the
-       final database of run V3 (416 capture registers, 25.7 um at most);
-       sign-off capacitance check in run V3: no SRAM data pin over its
-       limit (the one pin over capacitance is the sample_clk port)
+       final database of run V4 (416 capture registers, 22.1 um at most);
+       sign-off capacitance check in run V4: no SRAM data pin over its
+       limit (the one pin over capacitance is the ctl_data[21] port)
    * - S1
      - A grant dropped as late leaves its coded bits in the stream, and an
        underrun discards up to the grant's total, taking the bits of its

@@ -448,3 +448,83 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - x5_line_row.rst
+   * - X10
+     - 3051827, edited
+     - X9 with u_bitload_ram 57 um lower: floorplan to global route; not kept
+     - -0.94
+     - -13.04
+     - -0.04
+     - 3,707
+     - not run
+     - n/a
+     - x10_bitload_east.rst
+   * - X11
+     - 3051827, edited as e0350df
+     - X7 with u_bitload_ram turned east, midway between the coefficient macros: floorplan to global route; kept (commit e0350df)
+     - -0.47
+     - -4.88
+     - -0.00
+     - 262
+     - not run
+     - n/a
+     - x10_bitload_east.rst
+   * - X12
+     - 3051827, edited
+     - X11 with 50 congestion iterations: first global route only; not kept
+     - n/a
+     - n/a
+     - n/a
+     - 215 (first route)
+     - not run
+     - n/a
+     - x10_bitload_east.rst
+   * - X13
+     - 3051827, edited
+     - X11 with a 90 um channel between the turned output-buffer macros: first global route only; not kept
+     - -3.81 (before repair)
+     - n/a
+     - n/a
+     - 1,242 (first route)
+     - not run
+     - n/a
+     - x10_bitload_east.rst
+   * - X14
+     - 3051827, edited
+     - X11 with turned macros moved by less than a gcell to clear their data pins' gcells: floorplan to global route; not kept
+     - -0.55
+     - -7.83
+     - +0.00
+     - 669
+     - not run
+     - n/a
+     - x10_bitload_east.rst
+   * - V4
+     - e0350df
+     - make all, eco, eco_views, eco_gds at seven threads, then signoff run --record on both revisions and the checks on the final database
+     - -0.494
+     - -0.567
+     - +0.041 (ff)
+     - 262
+     - 6,491
+     - 65,640
+     - v4_full_run.rst
+   * - X15
+     - e0350df
+     - detailed route without ROUTE_WITH_VIOLATIONS on V4's global route, at four threads; stopped in its third pass
+     - n/a
+     - n/a
+     - n/a
+     - 262
+     - 15,369 router violations after two passes
+     - n/a
+     - x10_bitload_east.rst
+   * - X16
+     - e0350df, edited
+     - X11 with a buffer behind each scan_in port and each port's buffer moved to its pin before detailed placement: floorplan to global route; not kept
+     - -1.49
+     - -6.23
+     - +0.01
+     - 274
+     - not run
+     - n/a
+     - x10_bitload_east.rst

@@ -9,27 +9,33 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Routed layout, run V3](runs/routed.png)
+![Routed layout, run V4](runs/routed.png)
 
 The block is not signed off. Its global route still overflows, so both
-revisions are routed as first passes, and their sign-off runs end open
-with every failure on a row of signoff/pending. The views serve the chip's
-floorplan and early timing, not its sign-off. Release 1.0 (tag v1.0) is
-the build of run V1. The figures below are those of run V3, a full build
-from a clean checkout of commit f12f008 on a new machine.
+revisions are routed as first passes, and their sign-off runs end with
+every failure but one on a row of signoff/pending; the base's setup at ss
+misses by 0.494 ns (Status). The views serve the chip's floorplan and
+early timing, not its sign-off. Release 1.0 (tag v1.0) is the build of
+run V1. The figures below are those of run V4, a full build of commit
+e0350df.
 
-A floorplan with the IFFT's three delay-line macros in one row along the
-south edge cut the overflow to 4,596 edges (run X7), and to 1,790 with the
-bit-loading macro facing north as well (run X9). It is not in the flow,
-because its first full pass missed setup, as described under Status.
+Commit e0350df put the floorplan of run X11 into the flow: the IFFT's
+three delay-line macros in one row along the south edge, and the
+bit-loading macro turned with its data edge east, midway between the
+coefficient macros. Its global route overflows on 262 edges, against
+8,015 on the floorplan of run V3, and in sign-off's LVS no wire touches
+a macro's inner met1 (9,954 places in V3).
 
 ## Targets
 
-The table gives each target of the specification against run V3: a
-`make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` of commit f12f008 in a
-clean checkout with build/ empty, followed by `signoff run --record` on
-each revision (runs/v3_full_run.rst). The rounding revision is the layout
-ECO of that base. Runs are listed in runs/runs.rst.
+The table gives each target of the specification against run V4: `make
+all ROUTE_WITH_VIOLATIONS=1 THREADS=7` of commit e0350df, then `make eco
+eco_views eco_gds`, `signoff run --record` on each revision and the
+project's checks on each final database (runs/v4_full_run.rst). V4 ran in
+a build folder that X11 had started from the same content, not from an
+empty one; every stage's content stamp matched commit e0350df. The
+rounding revision is the layout ECO of that base. Runs are listed in
+runs/runs.rst.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
@@ -38,18 +44,18 @@ ECO of that base. Runs are listed in runs/runs.rst.
 | Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | 15 of 15 on RTL, revision's tests pass | met |
 | Coverage | 90% lines and branches | 97.2% lines, 94.5% branches | passed | met |
 | Mutants | 26 of 30 ('all'), 14 of 20 (control) | 25 of 30, 17 of 20 | same bench | open (tool row) |
-| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells | 54,967 synthesized | met (size check) |
+| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells, 65,640 placed | 54,967 synthesized | met (size check) |
 | Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
-| Utilization | 46% at RTL freeze | 40.6% at start, 50.1% routed | 50.2% routed | met (floorplan check) |
-| Global-route overflow | zero | 8,015 edges with the clock trees (1,790 on a floorplan not in the flow, run X9) | the base's route | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 17,118 router markers, 9,621 DRC markers, 1,329 shorts, 793 antenna nets | 17,183, 9,654, 1,358 and 794 | open |
-| Setup at ss 1.60 V 100 C | met | +0.048 ns (func), +0.339 ns (shift) | +0.043 ns, +0.255 ns | met |
-| Hold at ss, tt and ff | met | +0.209, +0.098, +0.033 ns | +0.210, +0.098, +0.033 ns | met |
-| Slew and capacitance | Liberty and SDC limits | 58 pins over slew at ss, none at tt or ff, 1 over capacitance | 63 at ss, none at tt, 1 over capacitance | open |
+| Utilization | 46% at RTL freeze | 40.6% at start, 50.0% routed | 50.1% routed | met (floorplan check) |
+| Global-route overflow | zero | 262 edges with the clock trees (8,015 in run V3) | the base's route | open, three attempts missed |
+| Routing, DRC, LVS, antennas | clean | 15,502 router markers, 6,491 DRC markers, 1,306 shorts, 670 antenna nets | 15,576, 6,547, 1,345 and 672 | open |
+| Setup at ss 1.60 V 100 C | met | -0.494 ns (func, 3 endpoints), +0.973 ns (shift) | -0.495 ns (3 endpoints), +0.972 ns | missed in func |
+| Hold at ss, tt and ff | met | +0.244, +0.095, +0.041 ns | +0.244, +0.096, +0.041 ns | met |
+| Slew and capacitance | Liberty and SDC limits | 47 pins over slew at ss, 2 at tt, 1 at ff, 1 over capacitance, 1 port without a buffer | 53 at ss, 2 at tt, 1 at ff, 2 over capacitance (one a new rounding cell), 1 port without a buffer | open |
 | Clock pin slew | 150 ps at tt | none over | none over | met |
-| SRAM capture lateness | at most 0.10 ns | 0.015 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
-| Static IR drop | 3% per rail | 0.92% (VSS, 16.6 mV) at 148.8 mW | 0.93% at 148.9 mW | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +9.20 ns, 43.6%, every leaf | +4.14 ns, 44.8%, every leaf | met |
+| SRAM capture lateness | at most 0.10 ns | 0.053 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
+| Static IR drop | 3% per rail | 0.96% (VSS, 17.2 mV) at 147.7 mW | 0.96% at 147.8 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.95 ns, 59.7%, every leaf | +2.53 ns, 61.1%, every leaf, after the change has used it | met on the base |
 | Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved, two sizing steps | met |
 
 ## Status
@@ -61,64 +67,73 @@ within a delay target: the frozen RTL gives 54,788 cells of 541,382 um2
 where ORFS's scripts gave 87,781 of 615,922, and starts at 40.6% of the
 frozen outline.
 
-Closed in run V3: the specification, the reference model and its cases,
+Closed in run V4: the specification, the reference model and its cases,
 the RTL, the self-checking testbench, coverage, the gating-rule check,
 equivalence of the final netlist to the synthesized one and to the RTL,
-gate-level simulation, crossings, setup and hold in both modes at every
-corner, clock trees with every SRAM clock pin on its capture registers'
-gate and no clock pin over its slew limit, pin access at every macro pin
-in use, the power grid and its static IR drop, the four-state reset
-check, the scan shift through all nine chains, the floorplan check, the
-clock report at three corners on extracted parasitics and the room for
-the rounding change. The equivalence of the netlist to the RTL rests on
-20,000 random cycles for 675 of its 32,162 compare points (the twiddle
-products), which its prover did not settle.
+gate-level simulation, crossings, hold in both modes at every corner,
+setup in shift mode and at tt and ff, clock trees with every SRAM clock
+pin on its capture registers' gate and no clock pin over its slew limit,
+pin access at every macro pin in use, the power grid with all seven
+turned macros on their own grids and its static IR drop, the four-state
+reset check, the scan shift through all nine chains, the floorplan check,
+the clock report at three corners on extracted parasitics and the room
+for the rounding change. The equivalence of the netlist to the RTL rests
+on 20,000 random cycles for 794 of its 32,162 compare points (the twiddle
+products; 675 in run V3), which its prover did not settle.
+
+Failed in run V4, on no pending row, so that both `--record` runs ended
+SIGNOFF FAIL (base 21 checks passed, revision 22): setup at ss in mode
+func, -0.494 ns on 3 of 24,046 endpoints of the pre-equalizer's complex multiply
+(runs/v4_worst_paths.rst). The route repair ended its own timing at
+-0.002 ns, because it judges the nets whose drivers it resizes without
+their wires until the next extraction; the flow's own extraction of the
+final database reads the path at -0.493 ns, as sign-off does
+(runs/v4_full_run.rst, section 3). A second extraction and repair on the
+final database is the fix; it is not in the flow yet.
 
 Open, each on a row of signoff/pending with its figure, for both
 revisions:
 
 | Row | Figure | Cause |
 |---|---|---|
-| global_route_overflow | 8,015 edges (run V3); 4,596 and 1,790 on the delay-line row floorplan (runs X7 and X9), not in the flow | IFFT buses that cross the delay-line macros, which the row floorplan removes; on that floorplan, the channel between the odd coefficients and the bit-loading macro |
-| routing | 27,551 router violations, 17,118 markers, 5,553 shorts | first-pass detailed route on the overflowing global route |
-| drc | 9,621 markers (revision 9,654) | the same |
-| lvs | 1,329 shorts (1,358), 9,954 wires touching a macro's inner met1 | the same |
-| antenna | 793 nets (794) | no diode repair on a route that crosses macros |
-| electrical | 58 pins over slew at ss, 1 over capacitance (revision 63 and 1) | the tree builder moved the sample clock's root buffer 940 um from its pin, and no repeaters drive the wire to it; leaf buffers of one IFFT clock branch; drivers with no larger size |
-| mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove; one holds a clock gate open, which `make gate_rules` catches |
+| global_route_overflow | 262 edges (run V4; 8,015 in V3) | pins of turned macros whose met4 track falls in a gcell over the macro (53 gcells on u_obuf_ram3's west edge); the channel under the control pins |
+| routing | 16,585 router violations, 15,502 markers, 4,166 shorts | first-pass detailed route (two passes) on the overflowing global route |
+| drc | 6,491 markers (revision 6,547) | the same |
+| lvs | 1,306 shorts (revision 1,345); no wire touches a macro's inner met1 | the same |
+| antenna | 670 nets (revision 672) | no diode repair on a first-pass route |
+| electrical | 47 pins over slew at ss, 2 at tt, 1 at ff, 1 over capacitance, 1 port without a buffer (revision 53, 2, 1, 2 and 1) | ctl_data[21]'s buffer placed 446 um from its pin; scan_in ports without a buffer; the sample clock's root 940 um from its pin; drivers with no larger size |
+| mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove (tried again with signoff 1.6d: unchanged); one holds a clock gate open, which `make gate_rules` catches |
 
-The rounding revision (eco/) ran on the base of run V3. Its tests pass
-(`make eco_test`: mean output error -0.0012 LSB against -0.4931 LSB
-truncated), its netlist is proved equal to the patched RTL's, and its
-sign-off run checks its ports, pins, pin order, outline and clock tree
-against the base ([frozen]). Its new cells are now sized up where they
-were over their limits on placement parasitics (two sizing steps in run
-V3, which eco_figures.txt lists as cells resized).
+The rounding revision (eco/) ran on the base of run V4: 199 cells added,
+2 sized, none moved, 328 nets routed again. Its tests pass (`make
+eco_test`: mean output error -0.0012 LSB against -0.4931 LSB truncated),
+its netlist is proved equal to the patched RTL's, and its sign-off run
+checks its ports, pins, pin order, outline and clock tree against the
+base ([frozen]). Its `--record` run in V4 ended SIGNOFF FAIL with 22
+checks passed, on the same setup miss (-0.495 ns) and open on the rows
+above; its rtl check passed. One of its new cells drives 50.3 fF against
+45.8 fF (u_pre_eq/eco_g_round[1].g_bit[10].u_sum), although the change
+sizes new cells on placement parasitics.
 
-In run V3 the base's `--record` run ended SIGNOFF OPEN with 22 checks
-passed, open on the rows above only. The revision's `--record` run ended
-SIGNOFF FAIL: its rtl check reported 1,985 registers whose next states
-differ from the patched RTL, all in units that the change does not touch,
-while the revision's sign-off run inside `make signoff`, on the same files,
-passed that check and ended SIGNOFF OPEN with 24 checks passed, open on
-the rows above only. The failing run was made while the machine carried
-more threads than it has cores, and its cause in the tool was not traced
-(runs/v3_full_run.rst). The base's run inside `make signoff` ended OPEN
-with 23 passed. The project's own checks passed on both final databases.
+In run V3 the revision's `--record` run had failed its rtl check (1,985
+registers reported, in units the change does not touch) while the same
+check passed inside `make signoff`. The rtl check alone, run again on run
+V3's files with signoff 1.6d at one thread, passed 7 of 7 items.
 
-The global-route overflow was attacked again from the placement of the
-IFFT, which holds half of the cell area. Seeding its stage pairs in
-data-flow order (run X4) and fencing them (run X6) did not hold them. A
-floorplan with the three delay-line macros in a row along the south edge
-and every strip beside a macro held at 5% (run X7) gave the IFFT one area
-and cut the overflow to 4,596 edges, and turning the bit-loading macro to
-face north on it (run X9) to 1,790 edges, with setup at -0.23 ns after
-repair at the global route. X7's full pass, with two detailed-routing
-passes, then missed setup at ss by 0.582 ns on the pre-equalizer's
-multiply (9 endpoints), had 71 pins over slew at ss and 11 at tt, a port
-skew of 0.71 ns against 0.5 ns and 15 clock pins at 162 ps against
-150 ps at tt, so the floorplan was taken out of the flow again until those
-are traced (runs/x5_line_row.rst). The flow rebuilds run V3's design.
+The overflow was attacked from the west column this time (runs X10 to
+X16, runs/x10_bitload_east.rst). With the bit-loading macro facing north
+(run X9) its data and the odd coefficients' shared one channel and its
+readers had cells on both sides of it; lowering it (X10) doubled the
+overflow, and turning it to face east (X11) cut the overflow to 262
+edges. More congestion iterations (X12) took the first route from 271 to
+215 edges at six times the time, a wider channel between the turned
+output-buffer macros (X13) gave 1,242, and moving turned macros by less
+than a gcell so that their data pins' gcells have tracks (X14) removed
+the column on u_obuf_ram3's edge but moved global placement so that
+other routes crossed macros (669). Moving each port's buffer to its pin
+(X16) cured the port nets but left the control inputs 1.49 ns short of
+setup at the global route. A full detailed route on V4's global route
+(X15) was stopped in its third pass, unconcluded.
 
 ## Use
 
@@ -137,7 +152,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make detail_route` | detailed routing |
 | `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again |
 | `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
-| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V3: the route keeps its overflow and violations |
+| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V4: the route keeps its overflow and violations |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
