@@ -528,3 +528,23 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - x10_bitload_east.rst
+   * - X17
+     - e0350df, route_repair.tcl on other files
+     - route repair once more on V4's final database and its extraction, then a fresh extraction; not in the flow
+     - -0.228
+     - -0.40
+     - +0.051 (repair's own)
+     - 262
+     - 16,643 router violations
+     - n/a
+     - x10_bitload_east.rst
+   * - X18
+     - e0350df, route_repair.tcl on other files
+     - the route repair of X17 once more on X17's result and its extractions, then a fresh extraction; not in the flow
+     - -0.294
+     - -0.31
+     - +0.051 (repair's own)
+     - 262
+     - 16,670 router violations
+     - n/a
+     - x10_bitload_east.rst

@@ -104,9 +104,12 @@ capacitance on the stage before, took the multiply 0.49 ns past its
 limit. In V3 the same judgement fell the other way (-0.114 ns in the
 repair, +0.048 ns at sign-off), which is why it was not seen.
 
-The fix is a second extraction and timing repair on the final database,
-as a scripted stage, or parasitics for the changed nets within the
-repair. It is not in the flow yet.
+The same repair run again on the final database and its extraction
+(run X17, runs/x10_bitload_east.rst) started at -0.493 ns, judged
++0.015 ns, and read -0.228 ns on a fresh extraction; a third round (X18)
+judged +0.027 ns and read -0.294 ns. Rounds of this repair do not
+converge: it needs parasitics for the nets it changes, or a setup
+margin of about 0.3 ns. Neither is in the flow yet.
 
 4 Rounding revision
 ===================

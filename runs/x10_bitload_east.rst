@@ -1,9 +1,9 @@
 .. ============================================================================
-.. x10_bitload_east.rst    West column, macro edges and ports on the row floorplan
+.. x10_bitload_east.rst    Floorplan, ports and a timing round after V4
 .. ============================================================================
 
 =====================================================
-Runs X10 to X16: west column, macro edges and ports
+Runs X10 to X18: floorplan, ports, timing rounds
 =====================================================
 
 1 Starting point
@@ -176,3 +176,50 @@ buffer at the pin now drives the whole wire to the parser's logic, up to
 450 um away, inside the input's budget. The change is not in the flow.
 The parser's input logic needs to lie near the control pins, or the
 wire a repeater, before the buffers can stay at the pins.
+
+6 Timing repair on the final database (X17, X18)
+================================================
+
+Run V4's setup miss comes from the route repair's judgement of the nets
+it changes (runs/v4_full_run.rst, section 3). X17 tested the fix named
+there: flow/route_repair.tcl, unchanged but for its file names, run on
+V4's final database with the flow's own extraction of it
+(final_ss_100C_1v60.spef and final_ff_n40C_1v95.spef), at five threads
+with ROUTE_WITH_VIOLATIONS=1, followed by a fresh extraction of its
+result at the slow corner:
+
+::
+
+   Routed         setup   -0.493 ns  hold    0.039 ns  slew    47  capacitance    1
+   Sized          setup   -0.493 ns  hold    0.039 ns  slew    40  capacitance    1
+   Repaired       setup    0.015 ns  hold    0.051 ns  slew    40  capacitance    1
+   Repair: 15 cells new, resized or moved, 78 nets routed again
+
+Its own start (-0.493 ns) equals sign-off's reading of V4 (-0.494 ns).
+The fresh extraction of its result, timed in OpenROAD, reads -0.228 ns
+(TNS -0.40 ns; u_pre_eq/product_iq[31] -0.23 ns, u_ctl_parser/ctl_ready
+-0.13 ns, the parser's clock-gate enable -0.02 ns): 0.27 ns better than
+V4, and again 0.24 ns short of what the repair judged. The router ended
+on 16,643 violations, about as many as V4's route repair left. X18 runs
+the same repair once more on X17's result, to see whether such rounds
+converge.
+
+X18 ran the same repair, at eight threads, on X17's result with its
+fresh extractions at ss and ff:
+
+::
+
+   Routed         setup   -0.228 ns  hold    0.039 ns  slew    49  capacitance    3
+   Sized          setup   -0.228 ns  hold    0.039 ns  slew    41  capacitance    1
+   Repaired       setup    0.027 ns  hold    0.051 ns  slew    41  capacitance    1
+   Repair: 6 cells new, resized or moved, 49 nets routed again
+
+The fresh extraction of its result reads -0.294 ns (TNS -0.31 ns), on the
+same product register, with a twiddle sum of stage pair 1 at -0.02 ns.
+The total fell, but the worst path came back worse than the repair
+judged it, by 0.32 ns. Repeated rounds of this repair do not converge,
+because each round resizes the multiply's cells on nets that it judges
+without wires and the new route of those nets then adds the delay back.
+The repair needs parasitics for the nets it changes, or a setup margin
+of that size, before a final round can close setup. Neither is in the
+flow.

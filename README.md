@@ -88,8 +88,11 @@ func, -0.494 ns on 3 of 24,046 endpoints of the pre-equalizer's complex multiply
 -0.002 ns, because it judges the nets whose drivers it resizes without
 their wires until the next extraction; the flow's own extraction of the
 final database reads the path at -0.493 ns, as sign-off does
-(runs/v4_full_run.rst, section 3). A second extraction and repair on the
-final database is the fix; it is not in the flow yet.
+(runs/v4_full_run.rst, section 3). The same repair run again on the
+final database and its extraction took the miss to -0.228 ns (run X17),
+and once more to -0.294 ns (X18), each time judging its result met, so
+the repair needs parasitics for the nets it changes, or a margin of that
+size; neither is in the flow yet.
 
 Open, each on a row of signoff/pending with its figure, for both
 revisions:
@@ -121,7 +124,7 @@ check passed inside `make signoff`. The rtl check alone, run again on run
 V3's files with signoff 1.6d at one thread, passed 7 of 7 items.
 
 The overflow was attacked from the west column this time (runs X10 to
-X16, runs/x10_bitload_east.rst). With the bit-loading macro facing north
+X18, runs/x10_bitload_east.rst). With the bit-loading macro facing north
 (run X9) its data and the odd coefficients' shared one channel and its
 readers had cells on both sides of it; lowering it (X10) doubled the
 overflow, and turning it to face east (X11) cut the overflow to 262
@@ -133,7 +136,8 @@ the column on u_obuf_ram3's edge but moved global placement so that
 other routes crossed macros (669). Moving each port's buffer to its pin
 (X16) cured the port nets but left the control inputs 1.49 ns short of
 setup at the global route. A full detailed route on V4's global route
-(X15) was stopped in its third pass, unconcluded.
+(X15) was stopped in its third pass, unconcluded. Two more rounds of the
+route repair on V4's final database (X17, X18) did not close setup.
 
 ## Use
 
