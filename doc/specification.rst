@@ -379,6 +379,14 @@ A group's gate drives a clkbuf_16 beside it, which drives the wires to the
 macros' buffers with a repeater every 500 um, because the macros of one
 group can lie 1,300 um apart.
 
+The pre-equalizer's product registers are the one planned exception to a
+common arrival. Their complex multiply runs about 30 gates deep and missed
+setup at ss by 0.49 ns after routing, while the sums behind them had
+0.73 ns to spare (run V4). The product registers of each leaf therefore
+get a leaf buffer of their own, padded until they clock 0.4 ns later than
+the rest of their leaf at the slow corner. Hold repair covers the shorter
+paths into them.
+
 4.2 Crossings
 -------------
 

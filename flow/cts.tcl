@@ -522,6 +522,41 @@ foreach iterm $heads {
 puts "Tree balanced in [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+# The pre-equalizer's complex multiply runs about 30 gates deep from the
+# coefficient registers to the product registers and missed setup at ss by
+# 0.49 ns after routing (run V4), while the sums behind the products had
+# 0.73 ns to spare. The product registers therefore clock 0.4 ns late: those
+# of each leaf get a leaf buffer of their own, padded at its input until
+# their mean arrival is that much later than the leaf's own mean.
+set skew_late  0.4
+set skew_sinks {}
+set skew_times {}
+foreach {input sinks} [leaves_below [[$block findBTerm core_clk] getNet]] {
+    set late {}
+    foreach iterm $sinks {
+        if {[string match u_pre_eq/product_* [[$iterm getInst] getName]]} {
+            lappend late $iterm
+        }
+    }
+    if {![llength $late]} {
+        continue
+    }
+    set target [expr {[mean_arrival $sinks] + $skew_late}]
+    set buffer [insert_buffer -load_pins [lmap iterm $late {$iterm getName /}] -buffer_cell $leaf_buffer \
+        -buffer_name clkbuf_skew -net_name clknet_skew -location [microns [centre $late]]]
+    set skew_input [[$block findInst [get_full_name $buffer]] findITerm A]
+    dict set skew_sinks $skew_input $late
+    dict set skew_times $skew_input $target
+}
+set skew_pads [balance $skew_sinks $skew_times]
+puts [format "Useful skew: %d product registers on %d leaf buffers, %d pads" \
+    [llength [concat {*}[dict values $skew_sinks]]] [dict size $skew_sinks] \
+    [tcl::mathop::+ 0 {*}[dict values $skew_pads]]]
+
+# ----------------------------------------------------------------------------
 # Timing with the built tree
 # ----------------------------------------------------------------------------
 

@@ -32,8 +32,10 @@ set met4_adjustment 0.05
 # stages and sign-off can run while the floorplan is still being closed
 set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
 
-# Repair margins in ns and percent
-set setup_margin    0.0
+# Repair margins in ns and percent. The worst path lost 0.30 ns of setup
+# from the global route to the extracted detailed route in run V4, so the
+# global route repairs setup to 0.2 ns.
+set setup_margin    0.2
 set hold_margin     0.05
 set slew_margin     20
 set cap_margin      20

@@ -73,10 +73,42 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Every net keeps its extracted parasitics. A net that repair changes has
-# no estimate (EST-0027) and is judged without its wire until the next
+# Every net keeps its extracted parasitics, and a resized cell's nets keep
+# their wires. A hold buffer's new net has no wire to read until the next
 # extraction.
 global_route -start_incremental
+
+# Each input port should drive one buffer beside its pin. The placer put
+# most port buffers beside their loads, up to 600 um inland, and the port
+# net of ctl_data[21] took a detour of 505 fF there, while scan_in[6] lost
+# its buffer in scan stitching (run V4). A port whose only load is no
+# buffer, or whose load sees more than 0.9 ns of slew at ss, gets a buffer
+# at its pin. The buffer before it stays.
+set port_buffer sky130_fd_sc_hd__buf_8
+set port_count  0
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    set first [lindex $loads 0]
+    set cell  [lindex [get_lib_cells -quiet */[[[$first getInst] getMaster] getName]] 0]
+    set slew  [get_property [get_pins [$first getName /]] slew_max]
+    if {[llength $loads] == 1 && $cell ne "" && [get_property $cell is_buffer] && $slew <= 0.9} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set dbu [$block getDefUnits]
+    insert_buffer -load_pins [lmap iterm $loads {$iterm getName /}] -buffer_cell $port_buffer \
+        -buffer_name port_buffer -net_name port_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "Port %s: buffer at its pin, %d loads, %.2f ns of slew before" [$bterm getName] [llength $loads] $slew]
+    incr port_count
+}
+puts "Port buffers added: $port_count"
 
 # Each driver of a pin over its slew or capacitance limit is taken one size
 # up, for a few rounds. repair_design is not used here. On extracted
@@ -95,11 +127,14 @@ size_drivers ss_100C_1v60 4
 set_max_transition $slew_limit [current_design]
 figures "Sized"
 
-# Setup repair only resizes and swaps pins. Buffer removal crashed it on
-# this database (signal 11 in UnbufferMove), and new buffers or clones
-# would get new nets that the router takes round full channels.
+# Setup repair only resizes. Buffer removal crashed it on this database
+# (signal 11 in UnbufferMove), and new buffers or clones would get new nets
+# that the router takes round full channels. A swapped pin loses its
+# extracted wire until the next extraction, so pin swaps are judged too
+# well: the repair of run V4 judged -0.002 ns where the same wires read
+# -0.324 ns, and with sizing alone the two agree.
 repair_timing -setup -setup_margin $setup_margin \
-    -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
 set repaired [figures "Repaired"]
