@@ -110,6 +110,64 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers added: $port_count"
 
+# A clock leaf whose flops see more than 0.15 ns of clock slew at ss gets a
+# copy of its buffer on the same parent, and the copy takes the half of the
+# flops farther from the original. The flops stay at the same depth in the
+# tree. In run V5 one leaf of the 64-word line spread over 320 um beside the
+# keep-out and gave 13 clock pins 186 ps at tt against the limit of 150 ps.
+# Those pins read 197 ps at ss, so the threshold at ss lies below 150 ps.
+set leaf_slew  0.15
+set leaf_count 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set parent [expr {[$buffer findITerm A] eq "NULL" ? "NULL" : [[$buffer findITerm A] getNet]}]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]] || $parent eq "NULL"} {
+        continue
+    }
+    set flops {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops $iterm
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+        }
+    }
+    if {[llength $flops] < 2 || $worst <= $leaf_slew} {
+        continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set order {}
+    foreach iterm $flops {
+        lassign [$iterm getAvgXY] found x y
+        lappend order [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
+    }
+    set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+    set copy     [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_copy_$leaf_count]
+    set copy_net [odb::dbNet_create $block clknet_leaf_copy_$leaf_count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $copy_net
+    set x 0.0
+    set y 0.0
+    foreach item $far {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+        set x [expr {$x + [lindex $item 2] / double([llength $far])}]
+        set y [expr {$y + [lindex $item 3] / double([llength $far])}]
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    puts [format "Clock leaf %s: %.3f ns of slew, %d of %d flops to a copy of its buffer" \
+        [$net getName] $worst [llength $far] [llength $flops]]
+    incr leaf_count
+}
+puts "Clock leaves split: $leaf_count"
+
 # Each driver of a pin over its slew or capacitance limit is taken one size
 # up, for a few rounds. repair_design is not used here. On extracted
 # parasitics it added 11 buffers for 1,127 pins over slew at ss (run Q1),
@@ -135,6 +193,86 @@ figures "Sized"
 # -0.324 ns, and with sizing alone the two agree.
 repair_timing -setup -setup_margin $setup_margin \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
+figures "Resized"
+
+# ----------------------------------------------------------------------------
+# Late clocks for the last misses
+# ----------------------------------------------------------------------------
+
+# Sizing left the end of the IFFT twiddle sums' ripple carry 0.23 ns short
+# in run V5, while those registers' own outputs had 0.32 ns to spare and
+# their inputs held with 0.22 ns at ff. A register still under the margin
+# is clocked later when both sides have room: its clock pins get a buffer
+# of their own under their leaf, one more at a time, until the registers
+# meet the margin or a side runs out of room. Hold on the scan inputs is
+# left to the hold repair below. A clkbuf_2 with one flop as its load gave
+# only 0.06 ns at ss, so the step is the weaker clkbuf_1 of the tree's pads.
+# Each step is allowed for with 0.35 ns at ss and 0.10 ns at ff, and hold
+# repair mends what the steps take beyond that.
+set late_buffer    sky130_fd_sc_hd__clkbuf_1
+set late_rounds    4
+set late_delay_max 0.35
+set late_delay_min 0.10
+
+proc worst_slack {paths} {
+    set worst 1e3
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc data_pins {names filter} {
+    set pins {}
+    foreach name $names {
+        lappend pins {*}[get_pins -of [get_cells $name] -filter "direction==input && name!=CLK$filter"]
+    }
+    return $pins
+}
+
+set late_groups [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "NULL"} {
+        continue
+    }
+    set inst  [$iterm getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match *dlclkp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict lappend late_groups [[$clock getNet] getName] [$inst getName]
+}
+
+set late_count 0
+dict for {leaf names} $late_groups {
+    set names [lsort -unique $names]
+    for {set round 1} {$round <= $late_rounds} {incr round} {
+        set setup   [worst_slack [find_timing_paths -to [data_pins $names ""] -path_delay max]]
+        set hold    [worst_slack [find_timing_paths -to [data_pins $names " && name!=SCD && name!=SCE"] -path_delay min]]
+        set outputs [worst_slack [find_timing_paths -from [lmap name $names {get_cells $name}] -path_delay max]]
+        if {$setup >= $setup_margin || $outputs - $late_delay_max < $setup_margin
+                || $hold - $late_delay_min < $hold_margin} {
+            break
+        }
+        set pins [lmap name $names {string cat $name /CLK}]
+        set x 0.0
+        set y 0.0
+        foreach name $names {
+            lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found px py
+            set x [expr {$x + $px / double([llength $names])}]
+            set y [expr {$y + $py / double([llength $names])}]
+        }
+        set dbu [$block getDefUnits]
+        insert_buffer -load_pins $pins -buffer_cell $late_buffer -buffer_name clkbuf_late \
+            -net_name clknet_late -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr late_count
+    }
+    puts [format "Late clock under %s: %d registers, setup %.3f ns, outputs %.3f ns, hold %.3f ns" \
+        $leaf [llength $names] $setup $outputs $hold]
+}
+puts "Late clock buffers: $late_count"
+
 repair_timing -hold -hold_margin $hold_margin
 
 set repaired [figures "Repaired"]
