@@ -33,9 +33,9 @@ is the top-level testbench run ``+test=NAME``.
      - In test_mode each reset and each reset copy comes straight from its
        pin (specification 4.4).
      - Scan shift simulation through all nine chains with both reset pins
-       inactive (scripts/scan_shift.py) on the final database of run V4:
+       inactive (scripts/scan_shift.py) on the final database of run V7:
        10,693 flops shifted, no mismatch; sign-off
-       crossings check in both modes in run V4 (9 of 9 items).
+       crossings check in both modes in run V7 (9 of 9 items).
    * - R2
      - An encoder underrun in mid-symbol leaves the rest of that symbol's
        bits in the stream, so every later symbol is misaligned. A burst
@@ -70,10 +70,12 @@ is the top-level testbench run ``+test=NAME``.
      - Each macro hangs on the same gate and leaf as its capture registers;
        a script limits the capture registers' lateness against the macro
        pin to 0.10 ns at every corner.
-     - Clock report on the final database of run V4 with each corner's
+     - Clock report on the final database of run V7 with each corner's
        extracted parasitics (make clock_report_routed): latest capture
-       register 0.053 ns after its macro pin (u_fft_d512_ram clk0 at ss),
-       every figure within its limit at ss, tt and ff
+       register 0.057 ns after its macro pin (u_fft_d512_ram clk0), every
+       figure within its limit at ss, tt and ff. The route repair's later
+       clocks for short registers do not look at this rule, and no
+       capture register was among them in V7
    * - R6
      - A lead that lets the first prefix sample arrive 68 samples early
        gives later symbols of a burst 2,174 cycles of latency, because the
@@ -89,7 +91,7 @@ is the top-level testbench run ``+test=NAME``.
      - A macro grid for each turned instance (specification 6).
      - CI placement run fails on an unconnected supply; sign-off grid
        check (7 of 7) and static IR drop (0.96% on VSS) on the routed
-       database of run V4, with the seven turned macros (four 512x32 and
+       database of run V7, with the seven turned macros (four 512x32 and
        three 256x32, the latter 7.395 um above the strap pitch) on their
        own grids
    * - R8
@@ -125,17 +127,19 @@ is the top-level testbench run ``+test=NAME``.
        lie in one area (run X11, in the flow since commit e0350df), 262
        edges, and run V4 built it in full: no wire touches a macro's
        inner met1, and the router's first two passes left 15,369
-       violations against V3's 27,056. CI floorplan check of channel
-       widths (60 um at the narrowest)
+       violations against V3's 27,056. Run V5 on the same floorplan: 261
+       edges, 15,695 violations after two passes. CI floorplan check of
+       channel widths (60 um at the narrowest)
    * - R10
      - A capture register 150 um from a macro data pin loads the pin with
        about 33 fF against a Liberty limit of 27.6 fF.
      - medium
      - Capture register within 100 um of wire (specification 3).
      - CI floorplan check of the distance, and the same check on the
-       final database of run V4 (416 capture registers, 22.1 um at most);
-       sign-off capacitance check in run V4: no SRAM data pin over its
-       limit (the one pin over capacitance is the ctl_data[21] port)
+       final database of run V7 (416 capture registers, 22.1 um at most);
+       sign-off capacitance check in run V7: no SRAM data pin over its
+       limit (the six pins over capacitance are cell outputs in the IFFT
+       and the output FIFO)
    * - S1
      - A grant dropped as late leaves its coded bits in the stream, and an
        underrun discards up to the grant's total, taking the bits of its

@@ -548,3 +548,53 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 16,670 router violations
      - n/a
      - x10_bitload_east.rst
+   * - X19
+     - e0350df, route_repair.tcl steps in one session
+     - route repair's sizing and setup repair on V4's routed database, the SPEF read again after it: pin swaps made the whole misjudgement (-0.002 judged, -0.324 read; -0.232 both with sizing alone)
+     - -0.232
+     - n/a
+     - n/a
+     - 262
+     - n/a
+     - n/a
+     - x19_repair_judgement.rst
+   * - V5
+     - fe38aa3
+     - make all at eight threads from V4's placement: product registers 0.4 ns late, global-route repair to +0.2 ns, route repair without pin swaps and with port buffers at their pins; signoff run --record on the base
+     - -0.239
+     - -0.615
+     - +0.045 (ff)
+     - 261
+     - 6,310
+     - 65,634
+     - v5_full_run.rst
+   * - V6
+     - fe38aa3, route_repair.tcl edited
+     - route repair on V5's detailed route with later clocks for the last short registers, 0.20 ns of hold allowed a step; flow's final extraction
+     - -0.07
+     - -0.07
+     - +0.05
+     - 261
+     - not run
+     - n/a
+     - v5_full_run.rst
+   * - V7
+     - e974849
+     - route repair on V5's detailed route with 0.10 ns of hold allowed a step and clock leaves split, then finish, views, GDS, the rounding revision and signoff run --record on both revisions
+     - +0.096
+     - 0
+     - +0.045 (ff)
+     - 261
+     - 6,303
+     - 65,646
+     - v5_full_run.rst
+   * - V8
+     - e974849, setup margin 0.15 ns in route_repair.tcl
+     - route repair on V5's detailed route keeping 0.15 ns of setup; flow's final extraction; not recorded
+     - -0.009
+     - -0.009
+     - +0.05
+     - 261
+     - not run
+     - n/a
+     - v5_full_run.rst

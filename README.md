@@ -9,53 +9,60 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Routed layout, run V4](runs/routed.png)
+![Routed layout, run V7](runs/routed.png)
 
 The block is not signed off. Its global route still overflows, so both
 revisions are routed as first passes, and their sign-off runs end with
-every failure but one on a row of signoff/pending; the base's setup at ss
-misses by 0.494 ns (Status). The views serve the chip's floorplan and
-early timing, not its sign-off. Release 1.0 (tag v1.0) is the build of
-run V1. The figures below are those of run V4, a full build of commit
-e0350df.
+every failure but one on a row of signoff/pending: 15 clock pins of the
+IFFT's 64-word register line are over the clock slew limit at tt by up
+to 10.6 ps (Status). Setup and hold are met in both modes at every
+corner. The views serve the chip's floorplan and early timing, not its
+sign-off. Release 1.0 (tag v1.0) is the build of run V1. The figures
+below are those of run V7, whose route repair is that of commit e974849
+(runs/v5_full_run.rst).
 
 Commit e0350df put the floorplan of run X11 into the flow: the IFFT's
 three delay-line macros in one row along the south edge, and the
 bit-loading macro turned with its data edge east, midway between the
-coefficient macros. Its global route overflows on 262 edges, against
-8,015 on the floorplan of run V3, and in sign-off's LVS no wire touches
-a macro's inner met1 (9,954 places in V3).
+coefficient macros. Its global route overflows on 262 edges (261 in run
+V5), against 8,015 on the floorplan of run V3, and in sign-off's LVS no wire touches
+a macro's inner met1 (9,954 places in V3). Commits fe38aa3 and e974849
+closed setup after routing: the pre-equalizer's product registers clock
+0.4 ns late, the route repair judges its own work on the extracted wires,
+and the last short registers get a later clock in the route repair.
 
 ## Targets
 
-The table gives each target of the specification against run V4: `make
-all ROUTE_WITH_VIOLATIONS=1 THREADS=7` of commit e0350df, then `make eco
-eco_views eco_gds`, `signoff run --record` on each revision and the
-project's checks on each final database (runs/v4_full_run.rst). V4 ran in
-a build folder that X11 had started from the same content, not from an
-empty one; every stage's content stamp matched commit e0350df. The
-rounding revision is the layout ECO of that base. Runs are listed in
-runs/runs.rst.
+The table gives each target of the specification against run V7. Run V5
+was `make all ROUTE_WITH_VIOLATIONS=1 THREADS=8` of commit fe38aa3 in a
+build folder whose synthesis, floorplan and placement (run V4, seven
+threads) matched that commit's content stamps, so the clock trees,
+global route and detailed route ran at eight threads. Run V7 took V5's
+detailed route and ran the route repair, finish, views and GDS of commit
+e974849 at six threads, then `make eco eco_views eco_gds` at three
+threads, `signoff run --record` on each revision and the project's checks
+on each final database. The rounding revision is the layout ECO of that
+base. Runs are listed in runs/runs.rst.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
 | Throughput, symbol_cycles | at most 1,024 | 1,024 | 1,024 | met |
 | Latency, latency_cycles | at most 2,150 | 2,085 | 2,085 | met |
-| Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | 15 of 15 on RTL, revision's tests pass | met |
+| Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | 15 of 15 on RTL, 22 of 22 gate-level, revision tests pass | met |
 | Coverage | 90% lines and branches | 97.2% lines, 94.5% branches | passed | met |
 | Mutants | 26 of 30 ('all'), 14 of 20 (control) | 25 of 30, 17 of 20 | same bench | open (tool row) |
-| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells, 65,640 placed | 54,967 synthesized | met (size check) |
+| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells, 65,646 placed | 54,967 synthesized, 65,845 placed | met (size check) |
 | Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
-| Utilization | 46% at RTL freeze | 40.6% at start, 50.0% routed | 50.1% routed | met (floorplan check) |
-| Global-route overflow | zero | 262 edges with the clock trees (8,015 in run V3) | the base's route | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 15,502 router markers, 6,491 DRC markers, 1,306 shorts, 670 antenna nets | 15,576, 6,547, 1,345 and 672 | open |
-| Setup at ss 1.60 V 100 C | met | -0.494 ns (func, 3 endpoints), +0.973 ns (shift) | -0.495 ns (3 endpoints), +0.972 ns | missed in func |
-| Hold at ss, tt and ff | met | +0.244, +0.095, +0.041 ns | +0.244, +0.096, +0.041 ns | met |
-| Slew and capacitance | Liberty and SDC limits | 47 pins over slew at ss, 2 at tt, 1 at ff, 1 over capacitance, 1 port without a buffer | 53 at ss, 2 at tt, 1 at ff, 2 over capacitance (one a new rounding cell), 1 port without a buffer | open |
-| Clock pin slew | 150 ps at tt | none over | none over | met |
-| SRAM capture lateness | at most 0.10 ns | 0.053 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
-| Static IR drop | 3% per rail | 0.96% (VSS, 17.2 mV) at 147.7 mW | 0.96% at 147.8 mW | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.95 ns, 59.7%, every leaf | +2.53 ns, 61.1%, every leaf, after the change has used it | met on the base |
+| Utilization | 46% at RTL freeze | 40.6% at start, 50.1% routed | 50.2% routed | met (floorplan check) |
+| Global-route overflow | zero | 261 edges with the clock trees (262 in run V4, 8,015 in V3) | the base's route | open, three attempts missed |
+| Routing, DRC, LVS, antennas | clean | 14,898 router markers, 6,303 DRC markers, 1,385 shorts, 697 antenna nets | 15,114, 6,342, 1,416 and 700 | open |
+| Setup at ss 1.60 V 100 C | met | +0.096 ns (func), +0.485 ns (shift) | +0.096 ns, +0.485 ns | met |
+| Hold at ss, tt and ff | met | +0.150, +0.055, +0.045 ns | +0.150, +0.055, +0.045 ns | met |
+| Slew and capacitance | Liberty and SDC limits | 374 pins over slew at ss, 99 at tt, 27 at ff, 6 over capacitance at ss; every port buffered | 381 at ss, 99 at tt, 27 at ff, 6 over capacitance; every port buffered | open |
+| Clock pin slew | 150 ps at tt | 160.6 ps, 15 pins over | 160.6 ps, 15 pins over | missed |
+| SRAM capture lateness | at most 0.10 ns | 0.057 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
+| Static IR drop | 3% per rail | 0.96% (VSS, 17.3 mV) at 148.1 mW | 0.96% at 148.3 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.50 ns, 60.0%, every leaf | +2.21 ns, 61.3%, every leaf, after the change has used it | met on the base |
 | Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved, two sizing steps | met |
 
 ## Status
@@ -67,77 +74,73 @@ within a delay target: the frozen RTL gives 54,788 cells of 541,382 um2
 where ORFS's scripts gave 87,781 of 615,922, and starts at 40.6% of the
 frozen outline.
 
-Closed in run V4: the specification, the reference model and its cases,
+Closed in run V7: the specification, the reference model and its cases,
 the RTL, the self-checking testbench, coverage, the gating-rule check,
 equivalence of the final netlist to the synthesized one and to the RTL,
-gate-level simulation, crossings, hold in both modes at every corner,
-setup in shift mode and at tt and ff, clock trees with every SRAM clock
-pin on its capture registers' gate and no clock pin over its slew limit,
-pin access at every macro pin in use, the power grid with all seven
+gate-level simulation, crossings, setup and hold in both modes at every
+corner, every port with its own buffer, the power grid with all seven
 turned macros on their own grids and its static IR drop, the four-state
 reset check, the scan shift through all nine chains, the floorplan check,
-the clock report at three corners on extracted parasitics and the room
-for the rounding change. The equivalence of the netlist to the RTL rests
-on 20,000 random cycles for 794 of its 32,162 compare points (the twiddle
-products; 675 in run V3), which its prover did not settle.
+the clock report at three corners on extracted parasitics (every SRAM
+capture register at most 0.057 ns after its macro pin) and the room for
+the rounding change (60.0% density against 60% at most).
+The equivalence of the netlist to the RTL rests on 20,000 random cycles
+for the twiddle products, which its prover did not settle.
 
-Failed in run V4, on no pending row, so that both `--record` runs ended
-SIGNOFF FAIL (base 21 checks passed, revision 22): setup at ss in mode
-func, -0.494 ns on 3 of 24,046 endpoints of the pre-equalizer's complex multiply
-(runs/v4_worst_paths.rst). The route repair ended its own timing at
--0.002 ns, because it judges the nets whose drivers it resizes without
-their wires until the next extraction; the flow's own extraction of the
-final database reads the path at -0.493 ns, as sign-off does
-(runs/v4_full_run.rst, section 3). The same repair run again on the
-final database and its extraction took the miss to -0.228 ns (run X17),
-and once more to -0.294 ns (X18), each time judging its result met, so
-the repair needs parasitics for the nets it changes, or a margin of that
-size; neither is in the flow yet.
+Failed in run V7, on no pending row, so that both `--record` runs ended
+SIGNOFF FAIL (base 21 checks passed, revision 22): the clock pin
+slew at tt, 160.6 ps against 150 ps on 15 clock pins of the IFFT's
+64-word register line, in mode func and shift. The leaves beside the
+keep-out that the route repair split (runs/v5_full_run.rst, section 2.5)
+came out under the limit. The 15 pins over are the 15 flops of leaf
+clknet_leaf_309_u_ifft, 110 um across, which was under 0.15 ns at ss
+before the repair and whose wire the repair's reroute took to 127 fF.
+The route keeps violations, so every reroute reworks markers across the
+die and lengthens nets that the repair never touched.
 
 Open, each on a row of signoff/pending with its figure, for both
 revisions:
 
 | Row | Figure | Cause |
 |---|---|---|
-| global_route_overflow | 262 edges (run V4; 8,015 in V3) | pins of turned macros whose met4 track falls in a gcell over the macro (53 gcells on u_obuf_ram3's west edge); the channel under the control pins |
-| routing | 16,585 router violations, 15,502 markers, 4,166 shorts | first-pass detailed route (two passes) on the overflowing global route |
-| drc | 6,491 markers (revision 6,547) | the same |
-| lvs | 1,306 shorts (revision 1,345); no wire touches a macro's inner met1 | the same |
-| antenna | 670 nets (revision 672) | no diode repair on a first-pass route |
-| electrical | 47 pins over slew at ss, 2 at tt, 1 at ff, 1 over capacitance, 1 port without a buffer (revision 53, 2, 1, 2 and 1) | ctl_data[21]'s buffer placed 446 um from its pin; scan_in ports without a buffer; the sample clock's root 940 um from its pin; drivers with no larger size |
+| global_route_overflow | 261 edges (run V5; 262 in V4, 8,015 in V3) | pins of turned macros whose met4 track falls in a gcell over the macro (53 gcells on u_obuf_ram3's west edge); the channel under the control pins |
+| routing | 15,914 router violations, 14,898 markers, 3,867 shorts | first-pass detailed route (two passes) on the overflowing global route |
+| drc | 6,303 markers (revision 6,342) | the same |
+| lvs | 1,385 shorts (revision 1,416); no wire touches a macro's inner met1 | the same |
+| antenna | 697 nets (revision 700) | no diode repair on a first-pass route |
+| electrical | 374 pins over slew at ss, 99 at tt, 27 at ff, 6 over capacitance (revision 381, 99, 27 and 6) | nets that the route repair's reroute took on detours (u_ifft/u_d64_line/words[641] drives 514.6 fF against 194.1 fF); the sample clock's root 940 um from its pin; drivers with no larger size |
 | mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove (tried again with signoff 1.6d: unchanged); one holds a clock gate open, which `make gate_rules` catches |
 
-The rounding revision (eco/) ran on the base of run V4: 199 cells added,
+The rounding revision (eco/) ran on the base of run V7: 199 cells added,
 2 sized, none moved, 328 nets routed again. Its tests pass (`make
 eco_test`: mean output error -0.0012 LSB against -0.4931 LSB truncated),
 its netlist is proved equal to the patched RTL's, and its sign-off run
 checks its ports, pins, pin order, outline and clock tree against the
-base ([frozen]). Its `--record` run in V4 ended SIGNOFF FAIL with 22
-checks passed, on the same setup miss (-0.495 ns) and open on the rows
-above; its rtl check passed. One of its new cells drives 50.3 fF against
-45.8 fF (u_pre_eq/eco_g_round[1].g_bit[10].u_sum), although the change
-sizes new cells on placement parasitics.
+base ([frozen], 6 of 6). Its `--record` run ended SIGNOFF FAIL with 22
+checks passed, on the same clock pin slew as the base, and open on the
+rows above. Its changed registers meet setup by 1.41 ns and hold by
+0.29 ns (`make eco_checks`). Seven of its pins over slew at ss are on
+new rounding cells (up to 1.49 ns), which the change sizes on placement
+parasitics.
 
-In run V3 the revision's `--record` run had failed its rtl check (1,985
-registers reported, in units the change does not touch) while the same
-check passed inside `make signoff`. The rtl check alone, run again on run
-V3's files with signoff 1.6d at one thread, passed 7 of 7 items.
+Setup after routing (runs V5 to V8, runs/v5_full_run.rst). Run X19
+showed that the route repair's own figure was off only because of pin
+swaps, which leave a swapped pin without its extracted wire; the repair
+now resizes only, and its figure agrees with the next extraction to
+0.01 ns. In V5 the product registers' late clock took the pre-equalizer
+off the list of misses, and the ripple carry of the IFFT's twiddle sums
+missed by 0.239 ns. V6 and V7 give the registers still short after sizing
+a later clock, and V7 met setup in sign-off. V8 asked the repair for
+0.15 ns of margin and gained nothing (the parser's clock-gate enable read
+-0.009 ns in the flow's extraction against -0.004 ns), so it was not kept.
+A trial synthesis at tighter ABC delay targets (4.0 to 5.0 ns against
+5.5 ns) mapped the same 54,788 cells and is not a lever for those sums.
 
-The overflow was attacked from the west column this time (runs X10 to
-X18, runs/x10_bitload_east.rst). With the bit-loading macro facing north
-(run X9) its data and the odd coefficients' shared one channel and its
-readers had cells on both sides of it; lowering it (X10) doubled the
-overflow, and turning it to face east (X11) cut the overflow to 262
-edges. More congestion iterations (X12) took the first route from 271 to
-215 edges at six times the time, a wider channel between the turned
-output-buffer macros (X13) gave 1,242, and moving turned macros by less
-than a gcell so that their data pins' gcells have tracks (X14) removed
-the column on u_obuf_ram3's edge but moved global placement so that
-other routes crossed macros (669). Moving each port's buffer to its pin
-(X16) cured the port nets but left the control inputs 1.49 ns short of
-setup at the global route. A full detailed route on V4's global route
-(X15) was stopped in its third pass, unconcluded. Two more rounds of the
-route repair on V4's final database (X17, X18) did not close setup.
+The overflow was attacked from the west column in runs X10 to X18
+(runs/x10_bitload_east.rst): turning the bit-loading macro to face east
+(X11) cut the overflow to 262 edges, and neither more congestion
+iterations (X12), a wider output-buffer channel (X13) nor macro moves of
+less than a gcell (X14) went further.
 
 ## Use
 
@@ -156,7 +159,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make detail_route` | detailed routing |
 | `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again |
 | `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
-| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V4: the route keeps its overflow and violations |
+| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V7: the route keeps its overflow and violations |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
