@@ -465,14 +465,11 @@ proc place_fill {} {
 }
 place_fill
 
-# As in the base, ROUTE_WITH_VIOLATIONS keeps the router to its first two
-# passes, whose violations stay
+# As in the base's route repair, the router stops after its sixth pass, and
+# ROUTE_WITH_VIOLATIONS keeps a result that still has violations
 file mkdir build/eco/reports
 set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
-set route_args {-output_drc build/eco/reports/eco_route_drc.rpt -verbose 1}
-if {$keep_violations} {
-    lappend route_args -droute_end_iter 1
-}
+set route_args {-output_drc build/eco/reports/eco_route_drc.rpt -droute_end_iter 5 -verbose 1}
 detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------

@@ -2,15 +2,20 @@
 # detail_route.tcl    Decap and fill, detailed route, DRC and antennas
 # ============================================================================
 
-# Rounds of diode repair and rerouting after the first route
-set antenna_rounds 2
+# Router passes and rounds of diode repair
+set end_iteration  9
+set antenna_rounds 1
 
-# A first pass keeps its violations, stops after the router's first two
-# passes (iterations 0 and 1) and makes no diode rounds. On the overflowing
-# first placement, a run of four passes at 8 threads was still in its first
-# after 40 minutes.
+# The router's later passes work only round its markers. On the global
+# route of run V5 its first two passes left 15,695 violations, and the
+# next six took them to 14,627, 4,074, 2,093, 1,478, 1,234 and 1,175 (run
+# D1). Over half of the rest lie at the pins of the turned macros, which
+# further passes hardly clear, and the router would keep at them to its
+# 64th pass, in every round of diode repair too.
+#
+# ROUTE_WITH_VIOLATIONS keeps a route that still has violations as the
+# stage's database, so that the later stages and sign-off can judge it.
 set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
-set first_pass_iterations 1
 
 read_db build/flow/8_global_route.odb
 file mkdir build/flow/reports
@@ -20,14 +25,9 @@ set block [ord::get_db_block]
 # Signals stay on met1 to met4, and met5 carries only the grid
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-set route_args {
-    -output_drc build/flow/reports/detail_route_drc.rpt
-    -drc_report_iter_step 5 -verbose 1
-}
-if {$keep_violations} {
-    lappend route_args -droute_end_iter $first_pass_iterations
-    set antenna_rounds 0
-}
+set route_args [list \
+    -output_drc build/flow/reports/detail_route_drc.rpt \
+    -drc_report_iter_step 5 -droute_end_iter $end_iteration -verbose 1]
 
 # ----------------------------------------------------------------------------
 # Decap and fill

@@ -351,12 +351,10 @@ filler_placement -prefix FILL_ {
 check_placement -verbose
 global_connect
 
-# As in the first route, ROUTE_WITH_VIOLATIONS keeps the router to its first
-# two passes, whose violations stay
-set route_args {-output_drc build/flow/reports/route_repair_drc.rpt -verbose 1}
-if {$keep_violations} {
-    lappend route_args -droute_end_iter 1
-}
+# The route keeps the first route's markers at the turned macros' pins, and
+# the router would work at them for all its 64 passes, so it stops after
+# its sixth. ROUTE_WITH_VIOLATIONS keeps a result that still has violations.
+set route_args {-output_drc build/flow/reports/route_repair_drc.rpt -droute_end_iter 5 -verbose 1}
 detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
