@@ -331,23 +331,26 @@ signoff: all eco eco_views eco_gds
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF := signoff run signoff/urchin_otx.toml -j 4
+SIGNOFF    := signoff run signoff/urchin_otx.toml -j 4
+CI_THREADS ?= 8
 
-# The function checks run beside the flow, since neither needs the other
+# The checks that need only the sources run beside the flow, and the flow
+# takes the remaining cores
 ci: model-check
 	@mkdir -p build/signoff
-	@$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
-	    > build/signoff/ci_function.log 2>&1 & function=$$!; \
+	@{ status=0; \
+	    $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function || status=1; \
+	    python3 scripts/reset_xcheck.py || status=1; \
+	    $(MAKE) gate_rules || status=1; \
+	    exit $$status; } > build/signoff/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
-	$(MAKE) detail_place || status=1; \
+	$(MAKE) detail_place THREADS=$(CI_THREADS) || status=1; \
 	wait $$function || status=1; \
 	cat build/signoff/ci_function.log; \
 	exit $$status
 	$(SIGNOFF) --early $(BUILD)/6_detail_place.odb --out build/signoff/ci_early
 	openroad -python -no_splash scripts/check_floorplan.py --db $(BUILD)/6_detail_place.odb --config flow/config.mk
-	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --database $(BUILD)/6_detail_place.odb
 	python3 scripts/scan_shift.py --database $(BUILD)/6_detail_place.odb
-	$(MAKE) gate_rules
 
 include eco/eco.mk
