@@ -4,7 +4,7 @@
 
 # Router passes and rounds of diode repair
 set end_iteration  9
-set antenna_rounds 1
+set antenna_rounds 0
 
 # The router's later passes work only round its markers. On the global
 # route of run V5 its first two passes left 15,695 violations, and the
@@ -12,6 +12,11 @@ set antenna_rounds 1
 # D1). Over half of the rest lie at the pins of the turned macros, which
 # further passes hardly clear, and the router would keep at them to its
 # 64th pass, in every round of diode repair too.
+#
+# A round of diode repair after the route put in 2,392 diodes for 695 nets
+# over the antenna ratio, and its reroute started again from 22,369
+# violations (run D2, stopped), so the route takes no diode round until the
+# diodes go in before detailed routing.
 #
 # ROUTE_WITH_VIOLATIONS keeps a route that still has violations as the
 # stage's database, so that the later stages and sign-off can judge it.
