@@ -355,7 +355,42 @@ global_connect
 # the router would work at them for all its 64 passes, so it stops after
 # its sixth. ROUTE_WITH_VIOLATIONS keeps a result that still has violations.
 set route_args {-output_drc build/flow/reports/route_repair_drc.rpt -droute_end_iter 5 -verbose 1}
-detailed_route {*}$route_args
+
+# The router can stop on a pin of a cell that the repair did not touch
+# (DRT-1231, a pin with no access point, on a reset flop of the status
+# queue in run V9). That cell's nets lose their wires too, and the route
+# runs again.
+set route_attempts 4
+for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+        break
+    }
+    if {$attempt == $route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error "route repair: detailed route stopped: $message"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+        error "route repair: no instance for pin $pin"
+    }
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend touched $net
+        }
+    }
+    set touched [lsort -unique $touched]
+    global_route -end_incremental -allow_congestion
+    puts "Route repair: pin $pin had no access point, its cell's nets routed again"
+}
 
 # ----------------------------------------------------------------------------
 # Result
