@@ -128,7 +128,9 @@ is the top-level testbench run ``+test=NAME``.
        edges, and run V4 built it in full: no wire touches a macro's
        inner met1, and the router's first two passes left 15,369
        violations against V3's 27,056. Run V5 on the same floorplan: 261
-       edges, 15,695 violations after two passes. CI floorplan check of
+       edges, 15,695 violations after two passes, and 1,087 after ten
+       (runs D1 and D2), 823 of them at the turned macros' pins. CI
+       floorplan check of
        channel widths (60 um at the narrowest)
    * - R10
      - A capture register 150 um from a macro data pin loads the pin with

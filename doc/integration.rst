@@ -45,8 +45,8 @@ at most 300 of the base's cells. The four flip-flops join existing leaves of
 the pre-equalizer's gated clock.
 
 Neither revision is signed off, in release 1.0 or since. Both are routed
-as first passes on a global route that still overflows, and their open
-sign-off items are listed in signoff/pending, so their views serve the
+on a global route that still overflows, and their routes keep the
+router's last violations. Their open sign-off items are listed in signoff/pending, so their views serve the
 chip's floorplan and early timing only. Setup and hold of the block
 itself are met at every corner from run V2 on.
 

@@ -598,3 +598,43 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - v5_full_run.rst
+   * - M1
+     - afed89a
+     - mutants check alone, signoff 1.6d: 25 of 30 caught ('all'), the same five survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pending row
+   * - D1
+     - afed89a, no pass limit
+     - detailed route of V5's global route at eight threads with all passes; 1,175 violations after the eighth, stopped in the ninth
+     - n/a
+     - n/a
+     - n/a
+     - 261
+     - not run
+     - 65,634
+     - v9_full_route.rst
+   * - D2
+     - e1fa351
+     - detailed route of V5's global route, ten passes (1,087 violations, D1's counts repeated), then a diode round: 2,392 diodes, reroute from 22,369 violations, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 261
+     - not run
+     - 65,634
+     - v9_full_route.rst
+   * - V9
+     - 7e3c752, then 1560db4
+     - D2's route of ten passes through the flow: the route repair of 7e3c752 stopped on DRT-1231; that of 1560db4 unfinished when recorded
+     - n/a
+     - n/a
+     - n/a
+     - 261
+     - not run
+     - 65,634
+     - v9_full_route.rst

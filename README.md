@@ -21,6 +21,14 @@ sign-off. Release 1.0 (tag v1.0) is the build of run V1. The figures
 below are those of run V7, whose route repair is that of commit e974849
 (runs/v5_full_run.rst).
 
+Since commit 7e3c752 the detailed route runs ten router passes in
+place of two. On run V5's global route they leave 1,087 violations
+against 15,695 (runs D1 and D2, runs/v9_full_route.rst), 823 of them at
+the pins of the turned macros. That route has not yet been through the
+route repair, the rounding revision and sign-off: run V9, the route
+repair of commit 1560db4 on it, was still running when these figures
+were written, so every sign-off figure below is still run V7's.
+
 Commit e0350df put the floorplan of run X11 into the flow: the IFFT's
 three delay-line macros in one row along the south edge, and the
 bit-loading macro turned with its data edge east, midway between the
@@ -104,12 +112,12 @@ revisions:
 | Row | Figure | Cause |
 |---|---|---|
 | global_route_overflow | 261 edges (run V5; 262 in V4, 8,015 in V3) | pins of turned macros whose met4 track falls in a gcell over the macro (53 gcells on u_obuf_ram3's west edge); the channel under the control pins |
-| routing | 15,914 router violations, 14,898 markers, 3,867 shorts | first-pass detailed route (two passes) on the overflowing global route |
+| routing | 15,914 router violations, 14,898 markers, 3,867 shorts | first-pass detailed route (two passes) on the overflowing global route; ten passes leave 1,087 on the same global route (run D2), not yet through sign-off |
 | drc | 6,303 markers (revision 6,342) | the same |
 | lvs | 1,385 shorts (revision 1,416); no wire touches a macro's inner met1 | the same |
 | antenna | 697 nets (revision 700) | no diode repair on a first-pass route |
 | electrical | 374 pins over slew at ss, 99 at tt, 27 at ff, 6 over capacitance (revision 381, 99, 27 and 6) | nets that the route repair's reroute took on detours (u_ifft/u_d64_line/words[641] drives 514.6 fF against 194.1 fF); the sample clock's root 940 um from its pin; drivers with no larger size |
-| mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove (tried again with signoff 1.6d: unchanged); one holds a clock gate open, which `make gate_rules` catches |
+| mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove (tried again with signoff 1.6d, last in run M1 on commit afed89a: unchanged); one holds a clock gate open, which `make gate_rules` catches |
 
 The rounding revision (eco/) ran on the base of run V7: 199 cells added,
 2 sized, none moved, 328 nets routed again. Its tests pass (`make
@@ -156,10 +164,10 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make cts`, `make clock_report` | clock trees, and their skew and SRAM capture lateness at three corners on placement parasitics |
 | `make clock_report_routed` | the same on the final database with each corner's extracted parasitics |
 | `make global_route`, `make congestion_map` | the global route with repair, and its congestion map (build/flow/congestion.png) |
-| `make detail_route` | detailed routing |
+| `make detail_route` | detailed routing, ten router passes |
 | `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again |
 | `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
-| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V7: the route keeps its overflow and violations |
+| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V9: the route keeps its overflow and the router's violations |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
