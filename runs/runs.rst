@@ -630,7 +630,7 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - v9_full_route.rst
    * - V9
      - 7e3c752, then 1560db4
-     - D2's route of ten passes through the flow: the route repair of 7e3c752 stopped on DRT-1231; that of 1560db4 unfinished when recorded
+     - D2's route of ten passes through the flow: the route repair of 7e3c752 stopped on DRT-1231; that of 1560db4 unfinished after 76 minutes
      - n/a
      - n/a
      - n/a

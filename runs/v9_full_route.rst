@@ -130,8 +130,8 @@ databases: the router finds no access point for an untouched pin beside
 the changed ones. Commit 1560db4 catches the stop, takes the wires off
 that cell's nets, routes them globally again and runs the router again,
 up to four times. V9 ran ``make all`` of that commit from the route
-extraction on, and its route repair was still in its reroute after 41
-minutes when this record was written. Its figures, the finish, the
+extraction on, and its route repair was still running, at over six cores,
+after 76 minutes, when the work was landed and the run ended with it. Its figures, the finish, the
 rounding revision and both ``--record`` runs are the next work.
 
 5 Not run, failed or unchecked

@@ -26,8 +26,8 @@ place of two. On run V5's global route they leave 1,087 violations
 against 15,695 (runs D1 and D2, runs/v9_full_route.rst), 823 of them at
 the pins of the turned macros. That route has not yet been through the
 route repair, the rounding revision and sign-off: run V9, the route
-repair of commit 1560db4 on it, was still running when these figures
-were written, so every sign-off figure below is still run V7's.
+repair of commit 1560db4 on it, had not finished after 76 minutes and
+ended unfinished, so every sign-off figure below is still run V7's.
 
 Commit e0350df put the floorplan of run X11 into the flow: the IFFT's
 three delay-line macros in one row along the south edge, and the
