@@ -359,13 +359,13 @@ set route_args {-output_drc build/flow/reports/route_repair_drc.rpt -droute_end_
 # The router can stop on a pin of a cell that the repair did not touch
 # (DRT-1231, a pin with no access point, on a reset flop of the status
 # queue in run V9). That cell's nets lose their wires too, and the route
-# runs again.
+# runs again. The router's lines go to the log as it runs and are kept
+# for the pin's name, since the error itself carries only its number.
 set route_attempts 4
 for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
-    utl::redirectStringBegin
+    utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::redirectStringEnd]
-    puts $output
+    set output [utl::teeStringEnd]
     if {!$failed} {
         break
     }
