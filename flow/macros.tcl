@@ -57,6 +57,42 @@ proc on_strap_pitch {y direction {master sky130_sram_2kbyte_1rw1r_32x512_8}} {
     return [expr {$y0 + $steps * $strap_pitch + $offset}]
 }
 
+# A turned macro's data pins are horizontal met4 stubs, 1.06 x 0.38 um, on a
+# layer whose tracks run vertically, and 0.62 um of each stub lies outside
+# the macro's met4 obstruction. The router leaves such a pin on a vertical
+# met4 wire, which clears the obstruction and overlaps the pin enough only
+# where a track lies at a few positions along the stub (runs D2 and A1).
+# The small route test scripts/pin_exit.tcl routed each master, in each
+# orientation used here and at its height here, at x positions 20 nm apart
+# across one met4 pitch, with every signal pin of both side edges tied to
+# a port. Each turned macro's lower-left corner lies the distance below
+# east of a met4 track, the position with the fewest markers in that test
+# once they are weighed by the pins the block connects on each edge
+# (run A1). At the positions of run V5 the test counts 790 markers for the
+# seven macros where the block's route had 823; at these it counts about
+# 180, none for the 512-word delay line.
+set track_offsets {
+    sky130_sram_2kbyte_1rw1r_32x512_8,R270   0.80
+    sky130_sram_1kbyte_1rw1r_32x256_8,R270   0.36
+    sky130_sram_2kbyte_1rw1r_32x512_8,R90    0.80
+    sky130_sram_2kbyte_1rw1r_32x512_8,MXR90  0.34
+    sky130_sram_2kbyte_1rw1r_32x512_8,MYR90  0.30
+    sky130_sram_1kbyte_1rw1r_32x256_8,R90    0.50
+}
+set met4_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer met4]]
+set met4_first [lindex [$met4_grid getGridX] 0]
+set met4_pitch [expr {[lindex [$met4_grid getGridX] 1] - $met4_first}]
+
+# The nearest such x at or above (up) or at or below (down) x, in um
+proc on_track {name orient x direction} {
+    global srams track_offsets met4_first met4_pitch dbu
+    set key    "[[[dict get $srams $name] getMaster] getName],$orient"
+    set offset [expr {round([dict get $track_offsets $key] * $dbu)}]
+    set steps  [expr {(round($x * $dbu) - $met4_first - $offset) / double($met4_pitch)}]
+    set steps  [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+    return [expr {($met4_first + $offset + $steps * $met4_pitch) / double($dbu)}]
+}
+
 proc place_sram {name orient x y} {
     global srams
     set inst [dict get $srams $name]
@@ -85,8 +121,10 @@ set bitload_master [[[dict get $srams u_bitload_ram] getMaster] getName]
 set bitload_gap [expr {($coef_odd_y - ($coef_even_y + $long_w) - $short_w) / 2}]
 set bitload_y   [on_strap_pitch [expr {$coef_even_y + $long_w + $bitload_gap}] down $bitload_master]
 
-place_sram u_coef_ram_even MYR90 $x0 $coef_even_y
-place_sram u_bitload_ram   R90   $x0 $bitload_y
+set coef_even_x [on_track u_coef_ram_even MYR90 $x0 up]
+set bitload_x   [on_track u_bitload_ram R90 $x0 up]
+place_sram u_coef_ram_even MYR90 $coef_even_x $coef_even_y
+place_sram u_bitload_ram   R90   $bitload_x   $bitload_y
 place_sram u_coef_ram_odd  MY    $x0 $coef_odd_y
 
 # ----------------------------------------------------------------------------
@@ -106,8 +144,8 @@ place_sram u_coef_ram_odd  MY    $x0 $coef_odd_y
 set obuf_top_y    [expr {$y1 - $long_h}]
 set obuf_lower_y  [align_top [expr {$obuf_top_y - $channel - $long_h}] $long_h down]
 set obuf_east_x   [expr {$x1 - $long_w}]
-set turned_east_x [expr {$obuf_east_x - $channel - $long_h}]
-set turned_west_x [expr {$turned_east_x - $channel - $long_h}]
+set turned_east_x [on_track u_obuf_ram3 MXR90 [expr {$obuf_east_x - $channel - $long_h}] down]
+set turned_west_x [on_track u_obuf_ram2 R90 [expr {$turned_east_x - $channel - $long_h}] down]
 set corridor      20.0
 set turned_y      [on_strap_pitch [expr {$y1 - $long_w - $corridor}] down]
 
@@ -129,9 +167,9 @@ create_blockage -region $north_band
 # 256-word lines stacked in the centre, its stage pairs were placed in the
 # pockets round them and their buses crossed the macros (runs X3 to X5).
 set short_master [[[dict get $srams u_fft_d256_ram] getMaster] getName]
-set d512_x  [expr {$x0 + $long_h + $channel}]
-set d256_x  [expr {$d512_x + $long_h + $channel}]
-set d128_x  [expr {$d256_x + $short_h + $channel}]
+set d512_x  [on_track u_fft_d512_ram R270 [expr {$coef_even_x + $long_h + $channel}] up]
+set d256_x  [on_track u_fft_d256_ram R270 [expr {$d512_x + $long_h + $channel}] up]
+set d128_x  [on_track u_fft_d128_ram R270 [expr {$d256_x + $short_h + $channel}] up]
 set d512_y  [on_strap_pitch [expr {$y0 + $edge_gap}] up]
 set short_y [on_strap_pitch [expr {$y0 + $edge_gap}] up $short_master]
 
