@@ -166,7 +166,7 @@ $(BUILD)/9_detail_route.odb: $(BUILD)/detail_route.stamp
 # The routed design's slew, capacitance and timing are repaired on its
 # extracted parasitics, and the changed nets are routed again
 $(BUILD)/route_repair.stamp: $(BUILD)/9_detail_route.odb FORCE
-	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/route_extract.tcl flow/route_repair.tcl flow/drive_size.tcl flow/net_names.tcl $(ROUTE)
+	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/route_extract.tcl flow/route_repair.tcl flow/route_retry.tcl flow/drive_size.tcl flow/net_names.tcl $(ROUTE)
 
 $(BUILD)/10_route_repair.odb: $(BUILD)/route_repair.stamp
 	$(call openroad,10_route_extract,flow/route_extract.tcl)

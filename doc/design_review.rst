@@ -93,7 +93,9 @@ is the top-level testbench run ``+test=NAME``.
        check (7 of 7) and static IR drop (0.96% on VSS) on the routed
        database of run V7, with the seven turned macros (four 512x32 and
        three 256x32, the latter 7.395 um above the strap pitch) on their
-       own grids
+       own grids. Their pin edges: each turned macro stands on the met4
+       track offset of least router markers (runs A1, A2); run V11 left
+       303 markers at those edges, not yet clean
    * - R8
      - The output buffer behind the window unit's gate loses the first
        symbol of a burst, because the IFFT writes it while the window unit

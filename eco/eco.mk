@@ -99,7 +99,7 @@ $(ECO)/patch.tcl: $(ECO)/1_synth.v $(BUILD)/1_synth.v eco/cone_patch.py
 
 $(ECO)/route.stamp: $(ECO)/patch.tcl $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $(BUILD)/final.odb $(ECO)/patch.tcl \
-	    eco/eco.tcl flow/drive_size.tcl $(ROUTE)
+	    eco/eco.tcl flow/drive_size.tcl flow/route_retry.tcl $(ROUTE)
 
 $(ECO)/9_detail_route.odb: $(ECO)/route.stamp
 	@mkdir -p $(ECO_LOGS)

@@ -470,7 +470,10 @@ place_fill
 file mkdir build/eco/reports
 set keep_violations [expr {[info exists ::env(ROUTE_WITH_VIOLATIONS)] && $::env(ROUTE_WITH_VIOLATIONS)}]
 set route_args {-output_drc build/eco/reports/eco_route_drc.rpt -droute_end_iter 5 -verbose 1}
-detailed_route {*}$route_args
+source flow/route_retry.tcl
+foreach name [detailed_route_retry $block $route_args 4 "ECO"] {
+    dict set touched $name 1
+}
 
 # ----------------------------------------------------------------------------
 # Figures

@@ -111,7 +111,7 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers added: $port_count"
 
 # A clock leaf whose flops see more than 0.15 ns of clock slew at ss gets a
-# copy of its buffer on the same parent, and the copy takes the half of the
+# copy of its buffer on the same parent, and the copy takes the cluster of
 # flops farther from the original. The flops stay at the same depth in the
 # tree. In run V5 one leaf of the 64-word line spread over 320 um beside the
 # keep-out and gave 13 clock pins 186 ps at tt against the limit of 150 ps.
@@ -139,31 +139,81 @@ foreach net [$block getNets] {
     if {[llength $flops] < 2 || $worst <= $leaf_slew} {
         continue
     }
+    # Two clusters by a few Lloyd rounds, seeded at the buffer and at the
+    # flop farthest from it. Half the flops by distance from the buffer
+    # (run V10) gave the copy two far groups 190 um apart, and its net
+    # 3,348 um of wire and 1.39 ns of slew at tt.
     lassign [$driver getAvgXY] found x0 y0
-    set order {}
+    set points {}
     foreach iterm $flops {
         lassign [$iterm getAvgXY] found x y
-        lappend order [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
+        lappend points [list $iterm $x $y]
     }
-    set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+    set seed [lindex [lsort -real -decreasing -index 0 [lmap point $points {
+        list [expr {abs([lindex $point 1] - $x0) + abs([lindex $point 2] - $y0)}] {*}[lrange $point 1 2]
+    }]] 0]
+    set centers [list [list $x0 $y0] [lrange $seed 1 2]]
+    for {set round 0} {$round < 10} {incr round} {
+        set groups {{} {}}
+        foreach point $points {
+            set distances [lmap center $centers {
+                expr {abs([lindex $point 1] - [lindex $center 0]) + abs([lindex $point 2] - [lindex $center 1])}
+            }]
+            set side [expr {[lindex $distances 1] < [lindex $distances 0]}]
+            lset groups $side [linsert [lindex $groups $side] end $point]
+        }
+        if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+            break
+        }
+        set centers [lmap group $groups {
+            set sx 0.0
+            set sy 0.0
+            foreach point $group {
+                set sx [expr {$sx + [lindex $point 1]}]
+                set sy [expr {$sy + [lindex $point 2]}]
+            }
+            list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        }]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+        puts [format "Clock leaf %s: %.3f ns of slew, one cluster only, left as it is" [$net getName] $worst]
+        continue
+    }
+
+    # The cluster nearer the buffer keeps it
+    set near_distance [lmap center $centers {
+        expr {abs([lindex $center 0] - $x0) + abs([lindex $center 1] - $y0)}
+    }]
+    set far_side [expr {[lindex $near_distance 0] <= [lindex $near_distance 1]}]
+    set far      [lindex $groups $far_side]
+    lassign [lindex $centers $far_side] cx cy
+
     set copy     [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_copy_$leaf_count]
     set copy_net [odb::dbNet_create $block clknet_leaf_copy_$leaf_count]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $parent
     [$copy findITerm X] connect $copy_net
-    set x 0.0
-    set y 0.0
-    foreach item $far {
-        set iterm [lindex $item 0]
+
+    # The copy stands at the flop nearest the cluster's centre, on a row
+    set best {}
+    foreach point $far {
+        set iterm [lindex $point 0]
         $iterm disconnect
         $iterm connect $copy_net
-        set x [expr {$x + [lindex $item 2] / double([llength $far])}]
-        set y [expr {$y + [lindex $item 3] / double([llength $far])}]
+        set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $point 1] [lindex $point 2]]
+        }
     }
+    lassign $best distance x y
+    set xs [lmap point $far {lindex $point 1}]
+    set ys [lmap point $far {lindex $point 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDefUnits])}]
     $copy setLocation [expr {round($x)}] [expr {round($y)}]
     $copy setPlacementStatus PLACED
-    puts [format "Clock leaf %s: %.3f ns of slew, %d of %d flops to a copy of its buffer" \
-        [$net getName] $worst [llength $far] [llength $flops]]
+    puts [format "Clock leaf %s: %.3f ns of slew, %d of %d flops to a copy of its buffer, spanning %.1f um" \
+        [$net getName] $worst [llength $far] [llength $flops] $span]
     incr leaf_count
 }
 puts "Clock leaves split: $leaf_count"
@@ -356,41 +406,12 @@ global_connect
 # its sixth. ROUTE_WITH_VIOLATIONS keeps a result that still has violations.
 set route_args {-output_drc build/flow/reports/route_repair_drc.rpt -droute_end_iter 5 -verbose 1}
 
-# The router can stop on a pin of a cell that the repair did not touch
-# (DRT-1231, a pin with no access point, on a reset flop of the status
-# queue in run V9). That cell's nets lose their wires too, and the route
-# runs again. The router's lines go to the log as it runs and are kept
-# for the pin's name, since the error itself carries only its number.
-set route_attempts 4
-for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt == $route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-        error "route repair: detailed route stopped: $message"
-    }
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-        error "route repair: no instance for pin $pin"
-    }
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            lappend touched $net
-        }
-    }
-    set touched [lsort -unique $touched]
-    global_route -end_incremental -allow_congestion
-    puts "Route repair: pin $pin had no access point, its cell's nets routed again"
+# A pin with no access point stops the router no longer (flow/route_retry.tcl)
+source flow/route_retry.tcl
+foreach name [detailed_route_retry $block $route_args 4 "Route repair"] {
+    lappend touched [$block findNet $name]
 }
+set touched [lsort -unique $touched]
 
 # ----------------------------------------------------------------------------
 # Result

@@ -638,3 +638,43 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - 65,634
      - v9_full_route.rst
+   * - A1
+     - b1a39b9
+     - route test of each turned macro's pin edges at 46 x positions; predicted 790 markers at V5's positions against 823 routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - a2_pin_exit.rst
+   * - A2
+     - c19eb42
+     - A1's sweep again on this machine, per master and orientation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - a2_pin_exit.rst
+   * - V10
+     - b1a39b9
+     - full flow on V5's floorplan, ten router passes, route repair (2,585 violations), base sign-off: FAIL (hold, clock slew, setup -0.082)
+     - -0.082 (sign-off)
+     - n/a
+     - -0.683 (sign-off)
+     - 261
+     - 734
+     - n/a
+     - v11_full_run.rst
+   * - V11
+     - c19eb42
+     - full flow to GDS with turned macros on their pin tracks: 518 violations after ten passes (303 at turned macros), 2,966 after route repair; no sign-off
+     - +0.069 (route repair)
+     - n/a
+     - +0.050 (route repair)
+     - 429
+     - not run
+     - n/a
+     - v11_full_run.rst

@@ -22,12 +22,20 @@ below are those of run V7, whose route repair is that of commit e974849
 (runs/v5_full_run.rst).
 
 Since commit 7e3c752 the detailed route runs ten router passes in
-place of two. On run V5's global route they leave 1,087 violations
-against 15,695 (runs D1 and D2, runs/v9_full_route.rst), 823 of them at
-the pins of the turned macros. That route has not yet been through the
-route repair, the rounding revision and sign-off: run V9, the route
-repair of commit 1560db4 on it, had not finished after 76 minutes and
-ended unfinished, so every sign-off figure below is still run V7's.
+place of two (runs D1 and D2, runs/v9_full_route.rst). Run V10 (commit
+b1a39b9) took them through the route repair (2,585 violations) and
+sign-off: SIGNOFF FAIL on hold (-0.683 ns at ss) and clock slew (1.39 ns
+at tt) from a clock leaf split by the route repair into two far groups,
+and setup -0.082 ns, with DRC 734 markers and LVS 32 shorts against V7's
+6,303 and 1,385. Its build folder was lost before its record files were
+copied, so the table below stays on V7 (runs/v11_full_run.rst). Runs A1
+and A2 (runs/a2_pin_exit.rst, `scripts/pin_exit.sh`) traced the markers
+at the turned macros' pins to their x position against the met4 tracks,
+and commit c19eb42 places them on the best tracks: run V11 left 518
+violations after ten passes (303 at those pins, 823 in D2), but its
+global route overflows on 429 edges against 261, and it has not been
+through sign-off. The route repair now splits a clock leaf by clusters
+and the rounding ECO retries a DRT-1231 stop; neither has yet run.
 
 Commit e0350df put the floorplan of run X11 into the flow: the IFFT's
 three delay-line macros in one row along the south edge, and the
@@ -168,6 +176,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again |
 | `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
 | `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V9: the route keeps its overflow and the router's violations |
+| `scripts/pin_exit.sh MASTER ORIENT YMOD JOBS` | route test of one turned SRAM's pin edges at 46 x positions (runs A1, A2); needs build/flow/sram |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
