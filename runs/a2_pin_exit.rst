@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================================
-Runs A1 and A2: where a turned SRAM's pins can be reached
+Runs A1 to A3: where a turned SRAM's pins can be reached
 =====================================================================
 
 1 Result
@@ -83,3 +83,31 @@ the channels give, and the floorplan's channel checks passed with them.
 The x positions in the floorplan log of commit c19eb42: bitload 10.16,
 coef_even 10.88, d512 487.94, obuf2 866.98, d256 964.98, obuf3 1344.00,
 d128 1423.14 um.
+
+5 Run A3: the 1kbyte R270 delay lines moved in y
+=================================================
+
+A3 ran ``scripts/pin_exit.sh sky130_sram_1kbyte_1rw1r_32x256_8 R270 YMOD 6``
+at y offsets of 0.145 and 0.26 um, the offsets that a move by one and by two
+strap pitches gives from the floorplan's 0.03 um. The best positions of the
+three offsets are given in the table below (markers after six passes, all
+edge pins connected).
+
+=======  ========  ========  =============  ===================================
+y mod    x best    Markers   East / west    Fewest at the east edge (x, total)
+=======  ========  ========  =============  ===================================
+0.03     0.82      50        48 / 2         not read (A2)
+0.145    0.80      40        40 / 0         13 at 0.46 (66 in all)
+0.26     0.80      51        50 / 1         6 at 0.46 (77 in all)
+=======  ========  ========  =============  ===================================
+
+No offset makes both edges clean. The west edge, which carries the data pins
+and 74 of the 108 edge pins, is clean at x = 0.80 to 0.82 at every offset,
+and the east edge then keeps 40 to 50 markers. A move by one strap pitch
+would save about ten markers per macro in this test, which does not justify
+a new floorplan on its own, so the floorplan keeps its y positions. The
+cause of the east edge's markers at x = 0.80 was not traced.
+
+The first attempt of A3 ran both offsets at once and was stopped, because
+the script's log and report names did not hold the y offset and the two
+sweeps wrote the same files. The script now names them by offset as well.

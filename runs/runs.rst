@@ -658,6 +658,16 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - a2_pin_exit.rst
+   * - A3
+     - d103d04
+     - A2's sweep of the 1kbyte R270 delay lines at y offsets 0.145 and 0.26 um: best 40 and 51 markers against 50, east edge never clean; y kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - a2_pin_exit.rst
    * - V10
      - b1a39b9
      - full flow on V5's floorplan, ten router passes, route repair (2,585 violations), base sign-off: FAIL (hold, clock slew, setup -0.082)

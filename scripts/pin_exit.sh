@@ -11,9 +11,9 @@ mkdir -p "$out"
 [ -f "build/flow/sram/$master.lef" ] || { echo "pin_exit: no build/flow/sram/$master.lef" >&2; exit 1; }
 result="$out/${master}_${orient}_${ymod}.txt"
 seq 0 0.02 0.90 | xargs -P "$jobs" -I{} sh -c \
-    "XMOD={} YMOD=$ymod MASTER=$master ORIENT=$orient TAG=${master}_${orient}_{} OUT=$out \
-     openroad -no_splash -exit -threads 1 scripts/pin_exit.tcl > $out/log_${master}_${orient}_{}.txt 2>&1"
-grep -h RESULT "$out"/log_"${master}"_"${orient}"_*.txt | sort -k5 -n > "$result"
+    "XMOD={} YMOD=$ymod MASTER=$master ORIENT=$orient TAG=${master}_${orient}_${ymod}_{} OUT=$out \
+     openroad -no_splash -exit -threads 1 scripts/pin_exit.tcl > $out/log_${master}_${orient}_${ymod}_{}.txt 2>&1"
+grep -h RESULT "$out"/log_"${master}"_"${orient}"_"${ymod}"_*.txt | sort -k5 -n > "$result"
 lines=$(wc -l < "$result")
 [ "$lines" -eq 46 ] || { echo "pin_exit: $lines of 46 positions gave a result" >&2; exit 1; }
 cat "$result"
