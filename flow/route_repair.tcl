@@ -139,20 +139,29 @@ foreach net [$block getNets] {
     if {[llength $flops] < 2 || $worst <= $leaf_slew} {
         continue
     }
-    # Two clusters by a few Lloyd rounds, seeded at the buffer and at the
-    # flop farthest from it. Half the flops by distance from the buffer
-    # (run V10) gave the copy two far groups 190 um apart, and its net
-    # 3,348 um of wire and 1.39 ns of slew at tt.
+    # Two clusters by a few Lloyd rounds, seeded at the flop farthest from
+    # the buffer and at the flop farthest from that one. Half the flops by
+    # distance from the buffer (run V10) gave the copy two far groups 190 um
+    # apart, and its net 3,348 um of wire and 1.39 ns of slew at tt. A seed
+    # at the buffer itself (run V12) found one cluster wherever every flop
+    # lay nearer the farthest flop than the buffer, and left five leaves over
+    # the limit.
     lassign [$driver getAvgXY] found x0 y0
     set points {}
     foreach iterm $flops {
         lassign [$iterm getAvgXY] found x y
         lappend points [list $iterm $x $y]
     }
-    set seed [lindex [lsort -real -decreasing -index 0 [lmap point $points {
-        list [expr {abs([lindex $point 1] - $x0) + abs([lindex $point 2] - $y0)}] {*}[lrange $point 1 2]
-    }]] 0]
-    set centers [list [list $x0 $y0] [lrange $seed 1 2]]
+    set centers {}
+    set from [list $x0 $y0]
+    foreach seed {first second} {
+        set far_point [lindex [lsort -real -decreasing -index 0 [lmap point $points {
+            list [expr {abs([lindex $point 1] - [lindex $from 0]) + abs([lindex $point 2] - [lindex $from 1])}] \
+                {*}[lrange $point 1 2]
+        }]] 0]
+        set from [lrange $far_point 1 2]
+        lappend centers $from
+    }
     for {set round 0} {$round < 10} {incr round} {
         set groups {{} {}}
         foreach point $points {
@@ -180,12 +189,25 @@ foreach net [$block getNets] {
         continue
     }
 
-    # The cluster nearer the buffer keeps it
+    # The cluster nearer the buffer keeps it, and the buffer moves to the flop
+    # nearest that cluster's centre. The tree builder left leaf buffers of
+    # the 64-word line 130 to 240 um from all their flops (run V12).
     set near_distance [lmap center $centers {
         expr {abs([lindex $center 0] - $x0) + abs([lindex $center 1] - $y0)}
     }]
     set far_side [expr {[lindex $near_distance 0] <= [lindex $near_distance 1]}]
     set far      [lindex $groups $far_side]
+    lassign [lindex $centers [expr {!$far_side}]] cx cy
+    set best {}
+    foreach point [lindex $groups [expr {!$far_side}]] {
+        set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $point 1] [lindex $point 2]]
+        }
+    }
+    lassign $best distance x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
     lassign [lindex $centers $far_side] cx cy
 
     set copy     [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_copy_$leaf_count]
