@@ -118,6 +118,7 @@ puts "Port buffers added: $port_count"
 # Those pins read 197 ps at ss, so the threshold at ss lies below 150 ps.
 set leaf_slew  0.15
 set leaf_count 0
+set leaf_copies {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
@@ -189,51 +190,36 @@ foreach net [$block getNets] {
         continue
     }
 
-    # The cluster nearer the buffer keeps it, and the buffer moves to the flop
-    # nearest that cluster's centre. The tree builder left leaf buffers of
-    # the 64-word line 130 to 240 um from all their flops (run V12).
+    # The cluster nearer the buffer keeps it. The copy stands beside the
+    # buffer, so that the parent net stays short: in run V12 each copy stood
+    # at its far cluster, the legalizer found room for it only 300 to 380 um
+    # away, and the delay buffer that drives the parent gave it 2.86 ns of
+    # slew at ss and its flops a hold miss of 2.07 ns.
     set near_distance [lmap center $centers {
         expr {abs([lindex $center 0] - $x0) + abs([lindex $center 1] - $y0)}
     }]
     set far_side [expr {[lindex $near_distance 0] <= [lindex $near_distance 1]}]
     set far      [lindex $groups $far_side]
-    lassign [lindex $centers [expr {!$far_side}]] cx cy
-    set best {}
-    foreach point [lindex $groups [expr {!$far_side}]] {
-        set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance [lindex $point 1] [lindex $point 2]]
-        }
-    }
-    lassign $best distance x y
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    lassign [lindex $centers $far_side] cx cy
 
     set copy     [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_copy_$leaf_count]
     set copy_net [odb::dbNet_create $block clknet_leaf_copy_$leaf_count]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $parent
     [$copy findITerm X] connect $copy_net
-
-    # The copy stands at the flop nearest the cluster's centre, on a row
-    set best {}
     foreach point $far {
         set iterm [lindex $point 0]
         $iterm disconnect
         $iterm connect $copy_net
-        set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance [lindex $point 1] [lindex $point 2]]
-        }
     }
-    lassign $best distance x y
+    lassign [$buffer getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend leaf_copies [list $copy $copy_net $net [lmap point $far {lindex $point 0}] $x $y]
+
     set xs [lmap point $far {lindex $point 1}]
     set ys [lmap point $far {lindex $point 2}]
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDefUnits])}]
-    $copy setLocation [expr {round($x)}] [expr {round($y)}]
-    $copy setPlacementStatus PLACED
     puts [format "Clock leaf %s: %.3f ns of slew, %d of %d flops to a copy of its buffer, spanning %.1f um" \
         [$net getName] $worst [llength $far] [llength $flops] $span]
     incr leaf_count
@@ -373,6 +359,26 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement {500 100}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# A leaf copy that the legalizer took far from its buffer would load the
+# parent with a long wire, so its flops go back to the buffer
+set leaf_limit [expr {20 * [$block getDefUnits]}]
+foreach record $leaf_copies {
+    lassign $record copy copy_net net flops x y
+    lassign [$copy getLocation] cx cy
+    set moved [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$moved <= $leaf_limit} {
+        continue
+    }
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "Clock leaf %s: copy legalized %.1f um from its buffer, split taken back" \
+        [$net getName] [expr {$moved / double([$block getDefUnits])}]]
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
 }
 check_placement -verbose
 
