@@ -2,8 +2,10 @@
 # route_repair.tcl    Slew, capacitance and timing repair after routing
 # ============================================================================
 
-# Repair margins in ns
-set setup_margin 0.05
+# Repair margins in ns. Sign-off's extraction read the worst setup path of
+# run V12 0.151 ns slower than this stage's own (+0.069 here, -0.082 there),
+# so setup is repaired to 0.2 ns.
+set setup_margin 0.2
 set hold_margin  0.05
 
 read_db build/flow/10_route_extract.odb
