@@ -688,3 +688,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - v11_full_run.rst
+   * - V12
+     - d103d04
+     - V11 again with the clustered leaf split, through base sign-off: FAIL (hold at the leaf copies, legalized 300 to 380 um away; setup -0.082)
+     - -0.082 (sign-off)
+     - -0.08
+     - -2.067 (sign-off)
+     - 429
+     - 372
+     - 65,521
+     - v12_full_run.rst

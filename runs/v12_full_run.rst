@@ -1,0 +1,119 @@
+.. ============================================================================
+.. v12_full_run.rst    Runs V12 and V13: leaf split through sign-off
+.. ============================================================================
+
+=====================================================================
+Runs V12 and V13: the clock leaf split through sign-off
+=====================================================================
+
+1 Run V12 (commit d103d04)
+==========================
+
+``make all ROUTE_WITH_VIOLATIONS=1 THREADS=8`` in an empty build folder,
+then ``signoff run signoff/urchin_otx.toml --record -j 8`` (1,085 s) and
+``make eco eco_views eco_gds ROUTE_WITH_VIOLATIONS=1 THREADS=6`` beside
+it. The floorplan, placement, clock trees, global route and detailed
+route are those of run V11 (same content, same thread count): the global
+route overflows on 429 edges with 4,268,271 um of wire, and the tenth
+router pass leaves 518 violations.
+
+Stage times at eight threads: synthesis 74 s, global placement 483 s
+(beside a pin-edge sweep at six jobs), clock trees 293 s, global route
+497 s, detailed route 2,519 s, route repair 2,604 s, finish 123 s.
+
+1.1 Route repair
+----------------
+
+The route repair's summary (build/flow/reports/route_repair.txt)::
+
+    Routed         setup   -0.328 ns  hold    0.030 ns  slew  1101  capacitance    2
+    Repaired       setup    0.069 ns  hold    0.050 ns  slew    42  capacitance    0
+    Changed cells  281
+    Routed again   720
+    Unrouted       0
+    Violations     2534
+
+The leaf split of commit d103d04 ran for the first time. It split two
+leaves of the IFFT's 64-word line (6 of 17 and 14 of 15 flops to a copy)
+and left five others at 0.151 to 0.172 ns of slew with the line "one
+cluster only, left as it is". The router stopped once on DRT-1231 at
+u_ifft/u_fft_d256_ram/u_sram/addr1[4], and the wires-only retry of
+flow/route_retry.tcl routed (2,534 violations after its passes, 2,966 in
+V11).
+
+1.2 Sign-off
+------------
+
+SIGNOFF FAIL, 21 checks passed. The failures against run V10 are given
+in the table below.
+
+================================  ======================  ======================
+Check                             V10 (b1a39b9)           V12 (d103d04)
+================================  ======================  ======================
+Setup, func ss                    -0.082 ns               -0.082 ns
+Hold, ss / tt / ff                -0.683 ns at ss         -2.067 / -1.152 / -0.680 ns, 40 endpoints
+Clock pin slew at tt              1,394.6 ps              148.1 ps
+Pins over slew, ss / tt / ff      n/a                     204 / 61 / 4
+Pins over capacitance, ss         2                       3
+Router markers (sign-off)         n/a                     1,153, 125 shorts
+DRC markers                       734                     372
+LVS shorts                        32                      51, and 2 wires on a macro's inner met2
+Antenna nets                      n/a                     708
+================================  ======================  ======================
+
+Setup misses at one endpoint in the window unit's weight product
+(u_tx_window/stage4_weight[0][1] to stage5_low[0][17], -0.0816 ns), a
+path that the route repair's own extraction had at about +0.07 ns.
+
+Every hold miss ends at a flop under one of the two leaf copies. The
+sign-off path of the worst::
+
+    2  156.9073  2.8594  2.2980  6.5987 ^ clk_pad14186/X (sky130_fd_sc_hd__clkbuf_1)
+    6  103.9335  0.2288  1.1125  7.7112 ^ clkbuf_leaf_copy_0/X (sky130_fd_sc_hd__clkbuf_16)
+                 0.2303  0.0159  7.7271 ^ u_ifft/u_d64_line/words[1198]$_DFF_P_/CLK
+
+The copy was set at the flop nearest its cluster's centre (about
+2,480, 610 um), but the legalizer found room for a clkbuf_16 only at
+(2,115.1, 631.0) for copy 0 and (2,196.5, 677.3) for copy 1, 300 to
+380 um away in the crowded strip beside the keep-out. The parent net is
+driven by a clkbuf_1 delay buffer of the clock balance (clk_pad14186),
+which then carried a long wire to the copy at 2.86 ns of slew, and the
+copy's six flops clocked 3.2 ns late. The five leaves that were not split
+have their buffers 130 to 240 um from all their flops, so every flop lay
+nearer the farthest flop than the buffer, and the clustering, seeded at
+the buffer, found only one cluster.
+
+The worst slew at ss is u_ifft/u_fft_d512_ram/u_sram/addr0[7] at 6.48 ns,
+on a net whose buffer (place10925, buf_4) stands at (922.8, 565.8), on
+the far side of the macro from its pin at the west edge. The route
+repair's count (42 pins over 0.9 ns) is taken before its reroute of 720
+nets, and that reroute, on a route that keeps violations, takes nets on
+detours that it does not see.
+
+The router markers of sign-off lie 437 in the parser's pocket (x 600 to
+900 um, y 1,250 to 1,800 um, met1 spacing and shorts), 114 where
+u_obuf_ram3's south-east corner meets u_obuf_ram1's west edge, and 602
+elsewhere, mostly at turned macros' pin edges. The two LVS faults at a
+macro's inner met2 (1,830.25, 1,145.46 um in u_obuf_ram1 and 1,673.25,
+1,083.80 um in u_obuf_ram3) are the two routes that the global route
+already took across those macros: it leaves 180 of its 342 overflow units
+in gcells with no capacity, mostly on six nets, among them net14799
+(din0[9] of u_obuf_ram0 and u_obuf_ram1, 40 gcells over u_obuf_ram1) and
+net9840 (din0[18], 28 gcells over u_obuf_ram3). Both are write data from
+a buffer south of u_obuf_ram3 to the gap between u_obuf_ram0 and
+u_obuf_ram1, whose only way in is the 60 um channel beside u_obuf_ram3,
+shared with the window unit's read multiplexers (runs/v12_congestion.png).
+
+1.3 Fixes that followed
+-----------------------
+
+- Commit f453a1f seeded the clusters at the two flops farthest apart and
+  moved the leaf buffer to its own cluster. It was stopped a few minutes
+  into its route repair, since a moved buffer would load the parent's
+  clkbuf_1 with a long wire in the same way.
+- Commit ea1c255 puts each copy beside its buffer, on the same parent,
+  with the flops of the far cluster, and moves no buffer. A copy that the
+  legalizer takes more than 20 um away is taken back and its flops return
+  to the buffer.
+- Commit 02b7e91 repairs setup to 0.2 ns on the route repair's own
+  extraction, since sign-off read V12's worst path 0.151 ns slower.
