@@ -104,7 +104,33 @@ a buffer south of u_obuf_ram3 to the gap between u_obuf_ram0 and
 u_obuf_ram1, whose only way in is the 60 um channel beside u_obuf_ram3,
 shared with the window unit's read multiplexers (runs/v12_congestion.png).
 
-1.3 Fixes that followed
+1.3 Rounding ECO and the project's checks
+-----------------------------------------
+
+``make eco eco_views eco_gds`` on V12's base took 3,913 s at four
+threads. Its router stopped on DRT-1231 at
+u_ctl_parser/u_status_queue/entry[89]$_DFF_PN0_/RESET_B, and the
+wires-only retry of flow/route_retry.tcl routed it, so the ECO reached
+its views (V10's ECO had exited with status 2 at a point that was not
+read). The ECO's summary::
+
+    ECO: Registers added               4
+    ECO: Cells added                 199
+    ECO: Cells resized                 5
+    ECO: Cells moved                   0
+    ECO: Nets rerouted               327
+    ECO: Touched nets unrouted         0
+    ECO: Route violations           3028
+
+The revision's sign-off was not run on V12. ``make final_checks`` and
+``make clock_report_routed`` on V12's base passed: the reset check, the
+scan shift through nine chains, the floorplan check (capture registers
+at most 20.0 um from their macro, narrowest data channel 60.5 um), the
+room for the rounding change (setup 8.918 ns, density 55.8%) and the
+clock report at three corners, with every SRAM capture register within
+0.10 ns of its macro pin.
+
+1.4 Fixes that followed
 -----------------------
 
 - Commit f453a1f seeded the clusters at the two flops farthest apart and
