@@ -1,19 +1,19 @@
 name,figure,value
 urchin_otx,bench_latency_cycles,2085
 urchin_otx,bench_symbol_cycles,1024
-urchin_otx,cell_area_um2,752180
+urchin_otx,cell_area_um2,751179
 urchin_otx,core_area_um2,4.42996e+06
 urchin_otx,die_area_um2,4.52062e+06
 urchin_otx,excepted_endpoints,5766
 urchin_otx,exceptions,20
-urchin_otx,hold_slack_ns,0.044811
+urchin_otx,hold_slack_ns,0.042694
 urchin_otx,max_delays_ns,13.333
 urchin_otx,period_ns,13.333
-urchin_otx,power_mw,148.132
-urchin_otx,setup_slack_ns,0.095758
+urchin_otx,power_mw,147.944
+urchin_otx,setup_slack_ns,-0.0294
 urchin_otx,synth_cells,54788
 urchin_otx,timed_endpoints,52365
-urchin_otx,wire_length_um,3.11271e+06
+urchin_otx,wire_length_um,3.09328e+06
 urchin_otx_eco,bench_latency_cycles,2085
 urchin_otx_eco,bench_symbol_cycles,1024
 urchin_otx_eco,cell_area_um2,753763
