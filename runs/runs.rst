@@ -698,3 +698,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 372
      - 65,521
      - v12_full_run.rst
+   * - V13
+     - 02b7e91
+     - V12's detailed route with the leaf copies beside their buffers and setup repaired to 0.2 ns, through base sign-off: FAIL on setup alone (-0.029, one endpoint); hold, clock slew met
+     - -0.029 (sign-off)
+     - -0.03
+     - +0.043 (sign-off)
+     - 429
+     - 423
+     - 65,529
+     - v12_full_run.rst

@@ -143,3 +143,76 @@ clock report at three corners, with every SRAM capture register within
   to the buffer.
 - Commit 02b7e91 repairs setup to 0.2 ns on the route repair's own
   extraction, since sign-off read V12's worst path 0.151 ns slower.
+
+2 Run V13 (commit 02b7e91)
+==========================
+
+V13 took V12's detailed route (the build folder copied, every stamp
+unchanged up to the detailed route) and ran ``make all
+ROUTE_WITH_VIOLATIONS=1 THREADS=8`` from the route repair on, with the leaf
+copies beside their buffers and setup repaired to 0.2 ns. Then ``signoff
+run signoff/urchin_otx.toml --record -j 8`` (1,015 s for the DRC check,
+the last) and ``make eco eco_views eco_gds`` beside it. Route repair took
+2,547 s and finish 115 s.
+
+2.1 Route repair
+----------------
+
+::
+
+    Routed         setup   -0.328 ns  hold    0.030 ns  slew  1101  capacitance    2
+    Repaired       setup    0.208 ns  hold    0.050 ns  slew    42  capacitance    0
+    Changed cells  331
+    Routed again   851
+    Unrouted       0
+    Violations     3006
+
+Seven leaves of the 64-word line were split. After legalization five of
+the copies stood 22.3 to 34.9 um from their buffers, beyond the limit of
+20 um, and those splits were taken back; the splits of
+clknet_leaf_300 and clknet_leaf_333 stayed. A limit of 20 um is tighter
+than the parent's wire needs (V12's copies were 300 um and more away), and
+a looser one was not tried. DRT-1231 stopped the reroute once at
+u_ifft/u_fft_d256_ram/u_sram/addr1[4], and the retry routed.
+
+2.2 Sign-off
+------------
+
+SIGNOFF FAIL, 21 checks passed, failed on setup alone; the other misses
+are on pending rows. The table below gives V13 against V12 and against
+run V7, whose figures the README showed before.
+
+================================  ================  ================  =====================
+Check                             V7 (e974849)      V12 (d103d04)     V13 (02b7e91)
+================================  ================  ================  =====================
+Setup, func ss                    +0.096 ns         -0.082 ns         -0.029 ns, 1 endpoint
+Hold, ss / tt / ff                +0.150 / +0.055   -2.067 / -1.152   +0.204 / +0.083
+                                  / +0.045 ns       / -0.680 ns       / +0.043 ns
+Clock pin slew at tt              160.6 ps          148.1 ps          117.2 ps
+Pins over slew, ss / tt / ff      374 / 99 / 27     204 / 61 / 4      255 / 66 / 6
+Pins over capacitance, ss         6                 3                 1
+Router markers (sign-off)         14,898            1,153             1,371
+Shorts (routing check)            3,867             125               164
+DRC markers                       6,303             372               423
+LVS shorts                        1,385             51                48
+Wires on a macro's inner met2     0                 2                 2
+Antenna nets                      697               708               699
+Placed cells                      65,646            65,521            65,529
+================================  ================  ================  =====================
+
+The setup miss lies on the path that missed in V12, one bit further
+(u_tx_window/stage4_weight[0][1] to stage5_low[0][16]). The finish
+stage's own extraction reads it the same (worst slack max -0.03), so the
+loss arises in the route repair's reroute of 851 nets after its repair
+had put the path at +0.208 ns or better. A timing repair on the final
+database's own extraction, as a scripted stage after finish, would meet
+it; that stage does not exist yet.
+
+Of the 1,371 router markers of sign-off, 514 lie in the parser's pocket,
+244 among the IFFT's twiddle ROM cells south of the channel between
+u_obuf_ram2 and u_obuf_ram3 (x 1,250 to 1,400 um, y 850 to 1,050 um; few
+in V12), 95 at the corner of u_obuf_ram3 and u_obuf_ram1, and 518
+elsewhere. The two wires on a macro's inner met2 are V12's, on the
+global route's paths across u_obuf_ram1 and u_obuf_ram3. The worst
+slews are V12's: u_ifft/u_fft_d512_ram/u_sram/addr0[7] at 6.457 ns at
+ss, and a twiddle ROM net at 3.354 ns.
