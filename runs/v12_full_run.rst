@@ -216,3 +216,24 @@ elsewhere. The two wires on a macro's inner met2 are V12's, on the
 global route's paths across u_obuf_ram1 and u_obuf_ram3. The worst
 slews are V12's: u_ifft/u_fft_d512_ram/u_sram/addr0[7] at 6.457 ns at
 ss, and a twiddle ROM net at 3.354 ns.
+
+``make final_checks`` and ``make clock_report_routed`` on V13's base
+passed: reset check, scan shift through nine chains (10,693 flops, no
+mismatch), floorplan check (utilization 50.0%, capture registers at most
+20.0 um from their macro, narrowest data channel 60.5 um), the room for
+the rounding change (setup 8.877 ns, density 56.0%, every leaf with room
+for four sinks), and the clock report at three corners. The clock report
+on the routed database with each corner's extraction:
+
+=========  =============  ==========  ==========  ==============================
+Corner     core_clk skew  Mean (ns)   Slew (ns)   Latest capture after its macro
+=========  =============  ==========  ==========  ==============================
+ss         1.136          4.838       0.181       within 0.10 ns
+tt         0.598          2.679       0.117       within 0.10 ns
+ff         0.374          1.764       0.086       within 0.10 ns
+=========  =============  ==========  ==========  ==============================
+
+The latest capture register stands 0.023 ns after its macro pin over the
+three corners. The route repair gave three registers a later clock
+(under clknet_leaf_218 and clknet_leaf_211 of the IFFT and clknet_leaf_58
+of the window unit), none of them a capture register.
