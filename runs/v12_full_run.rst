@@ -236,4 +236,5 @@ ff         0.374          1.764       0.086       within 0.10 ns
 The latest capture register stands 0.023 ns after its macro pin over the
 three corners. The route repair gave three registers a later clock
 (under clknet_leaf_218 and clknet_leaf_211 of the IFFT and clknet_leaf_58
-of the window unit), none of them a capture register.
+of the window unit), and the report found no capture register later than
+0.023 ns after its macro pin.
