@@ -16,16 +16,16 @@ urchin_otx,timed_endpoints,52365
 urchin_otx,wire_length_um,3.09328e+06
 urchin_otx_eco,bench_latency_cycles,2085
 urchin_otx_eco,bench_symbol_cycles,1024
-urchin_otx_eco,cell_area_um2,753763
+urchin_otx_eco,cell_area_um2,752782
 urchin_otx_eco,core_area_um2,4.42996e+06
 urchin_otx_eco,die_area_um2,4.52062e+06
 urchin_otx_eco,excepted_endpoints,5774
 urchin_otx_eco,exceptions,20
-urchin_otx_eco,hold_slack_ns,0.044811
+urchin_otx_eco,hold_slack_ns,0.041194
 urchin_otx_eco,max_delays_ns,13.333
 urchin_otx_eco,period_ns,13.333
-urchin_otx_eco,power_mw,148.255
-urchin_otx_eco,setup_slack_ns,0.095758
+urchin_otx_eco,power_mw,148.06
+urchin_otx_eco,setup_slack_ns,-0.085315
 urchin_otx_eco,synth_cells,54967
 urchin_otx_eco,timed_endpoints,52389
-urchin_otx_eco,wire_length_um,3.12359e+06
+urchin_otx_eco,wire_length_um,3.10635e+06

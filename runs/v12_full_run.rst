@@ -238,3 +238,37 @@ three corners. The route repair gave three registers a later clock
 (under clknet_leaf_218 and clknet_leaf_211 of the IFFT and clknet_leaf_58
 of the window unit), and the report found no capture register later than
 0.023 ns after its macro pin.
+
+2.3 Rounding revision on V13's base
+-----------------------------------
+
+``make eco eco_views eco_gds`` (four threads in the ECO's route), then
+``signoff run signoff/urchin_otx_eco.toml --record -j 10`` and ``make
+eco_checks``. The router stopped once on DRT-1231 at
+u_scatter/queued_discard[18]$_DFF_PN0_/RESET_B, and the wires-only retry
+routed it::
+
+    ECO: Registers added               4
+    ECO: Cells added                 199
+    ECO: Cells resized                 5
+    ECO: Cells moved                   0
+    ECO: Nets rerouted               327
+    ECO: Touched nets unrouted         0
+    ECO: Route violations           2463
+
+Sign-off: SIGNOFF FAIL, 22 checks passed, [frozen] 6 of 6. It fails on
+setup at one endpoint, u_pre_eq/coef_q[1] to product_iq[31], -0.0853 ns
+at ss, a path of the pre-equalizer's complex product that the base meets
+and that the ECO's reroute of 327 nets lengthened. Hold +0.167, +0.075
+and +0.041 ns at ss, tt and ff; clock pin slew 119.3 ps at tt; 1,197
+router markers, 141 shorts; DRC 383; LVS 62 shorts and four wires on a
+macro's inner metal (two on met1, in u_obuf_ram1 at 1,866.91, 1,296.28 um
+and u_obuf_ram3 at 1,751.37, 1,171.81 um, on the nets that the global
+route takes across those macros); 693 antenna nets; 273, 66 and 6 pins
+over slew at ss, tt and ff, 2 over capacitance at ss.
+
+``make eco_checks`` passed: scan shift (chain 0 now 1,307 flops with the
+four new registers), reset check, floorplan check (50.1%), and the
+changed registers at setup +0.772 ns and hold +0.266 ns. The room after
+the change has used it is recorded and not judged: setup 2.802 ns at the
+output stage, density 57.6%.

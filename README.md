@@ -37,22 +37,22 @@ runs/v12_full_run.rst.
 |---|---|---|---|---|
 | Throughput, symbol_cycles | at most 1,024 | 1,024 | 1,024 | met |
 | Latency, latency_cycles | at most 2,150 | 2,085 | 2,085 | met |
-| Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | REV_BENCH | met |
+| Bench runs | all pass | 15 of 15 on RTL, 22 of 22 gate-level | 15 of 15 on RTL, 22 of 22 gate-level | met |
 | Coverage | 90% lines and branches | 97.2% lines, 94.5% branches | passed | met |
 | Mutants | 26 of 30 ('all'), 14 of 20 (control) | 25 of 30, 17 of 20 | same bench | open (tool row) |
-| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells, 65,529 placed | REV_CELLS | met (size check) |
+| Cells | about 40,000, planned 80,000 in the limits | 54,788 synthesized, 51,395 logic cells, 65,529 placed | 54,967 synthesized, 65,728 placed | met (size check) |
 | Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
-| Utilization | 46% at RTL freeze | 40.6% at start, 50.0% routed | REV_UTIL | met (floorplan check) |
+| Utilization | 46% at RTL freeze | 40.6% at start, 50.0% routed | 50.1% routed | met (floorplan check) |
 | Global-route overflow | zero | 429 edges with the clock trees (best 261, run V5) | the base's route | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 1,371 router markers, 423 DRC markers, 48 shorts and 2 wires on a macro's inner met2, 699 antenna nets | REV_ROUTE | open |
-| Setup at ss 1.60 V 100 C | met | -0.029 ns (func, one endpoint), +1.229 ns (shift) | REV_SETUP | missed (pending row) |
-| Hold at ss, tt and ff | met | +0.204, +0.083, +0.043 ns | REV_HOLD | met |
-| Slew and capacitance | Liberty and SDC limits | 255 pins over slew at ss, 66 at tt, 6 at ff, one over capacitance at ss and tt | REV_SLEW | open |
-| Clock pin slew | 150 ps at tt | 117.2 ps | REV_CLOCK | met |
+| Routing, DRC, LVS, antennas | clean | 1,371 router markers, 423 DRC markers, 48 shorts and 2 wires on a macro's inner met2, 699 antenna nets | 1,197, 383, 62 shorts and 4 wires on a macro's inner met1 or met2, 693 | open |
+| Setup at ss 1.60 V 100 C | met | -0.029 ns (func, one endpoint), +1.229 ns (shift) | -0.085 ns (func, one endpoint in the pre-equalizer), +1.032 ns (shift) | missed (pending row) |
+| Hold at ss, tt and ff | met | +0.204, +0.083, +0.043 ns | +0.167, +0.075, +0.041 ns | met |
+| Slew and capacitance | Liberty and SDC limits | 255 pins over slew at ss, 66 at tt, 6 at ff, one over capacitance at ss and tt | 273 at ss, 66 at tt, 6 at ff, 2 over capacitance at ss | open |
+| Clock pin slew | 150 ps at tt | 117.2 ps | 119.3 ps | met |
 | SRAM capture lateness | at most 0.10 ns | 0.023 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
-| Static IR drop | 3% per rail | 0.96% (17.3 mV) at 147.9 mW | REV_IR | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.88 ns, 56.0%, every leaf | REV_ROOM | met on the base |
-| Rounding revision | 200 cells added, 300 moved | | REV_ECO | met |
+| Static IR drop | 3% per rail | 0.96% (17.3 mV) at 147.9 mW | 0.96% at 148.1 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.88 ns, 56.0%, every leaf | +2.80 ns, 57.6%, every leaf, after the change has used it | met on the base |
+| Rounding revision | 200 cells added, 300 moved | | 199 added, 0 moved, 5 resized | met |
 
 ## Status
 
@@ -88,7 +88,18 @@ Open, each on a row of signoff/pending with its figure and cause:
 | electrical | 255 pins over slew at ss, 66 at tt, 6 at ff, one over capacitance | nets that the route repair's reroute takes on detours it does not see (u_ifft/u_fft_d512_ram/u_sram/addr0[7], 6.457 ns at ss) |
 | mutants:all | 25 of 30 against 26 | 'tool:' four survivors change no port, which the tool cannot prove (tried again with signoff 1.6d, last in run M1 on commit afed89a: unchanged); one holds a clock gate open, which `make gate_rules` catches |
 
-REV_STATUS
+The rounding revision (eco/) ran on the base of run V13: 199 cells
+added, 5 resized, none moved, 327 nets routed again. The router stopped
+once on a pin with no access point (DRT-1231) and the wires-only retry
+routed it. Its netlist is proved equal to the patched RTL's, and its
+sign-off run checks its ports, pins, pin order, outline and clock tree
+against the base ([frozen], 6 of 6). Its `--record` run ended SIGNOFF
+FAIL with 22 checks passed, on one setup endpoint of the pre-equalizer's
+complex product (-0.085 ns at ss), which the base meets and whose row
+in signoff/pending gives the cause, and open on the rows above. Its
+changed registers meet setup by 0.772 ns and hold by 0.266 ns (`make
+eco_checks`). `make eco_test` (the rounding rule against the model and
+the patched RTL, then the base's benches) ECO_TEST_RESULT.
 
 Since commit 7e3c752 the detailed route runs ten router passes, and
 since commit c19eb42 each turned SRAM stands on the met4 track where a
