@@ -99,7 +99,8 @@ complex product (-0.085 ns at ss), which the base meets and whose row
 in signoff/pending gives the cause, and open on the rows above. Its
 changed registers meet setup by 0.772 ns and hold by 0.266 ns (`make
 eco_checks`). `make eco_test` (the rounding rule against the model and
-the patched RTL, then the base's benches) passed in this session: mean output error -0.0012 LSB against -0.4931 LSB truncated.
+the patched RTL, then the base's benches) passed on commit 02b7e91, with
+a mean output error of -0.0012 LSB against -0.4931 LSB truncated.
 
 Since commit 7e3c752 the detailed route runs ten router passes, and
 since commit c19eb42 each turned SRAM stands on the met4 track where a
