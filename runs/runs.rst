@@ -738,3 +738,53 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - v14_route_sessions.rst
+   * - X20
+     - b4643cc, edited
+     - u_obuf_ram1 in the kit's orientation, data edge south: floorplan to global route at four threads; taken into the flow (274af0b)
+     - -0.28
+     - n/a
+     - -0.25
+     - 256
+     - not run
+     - n/a
+     - x20_obuf_orientation.rst
+   * - X21
+     - b4643cc, edited
+     - parser pocket held at 30% in timing-driven placement: floorplan to global route at three threads; not kept
+     - -0.10
+     - n/a
+     - +0.01
+     - 370
+     - not run
+     - n/a
+     - x20_obuf_orientation.rst
+   * - X22
+     - b4643cc, edited
+     - X20 and X21 together: the parser's cells piled up south of the pocket; not kept
+     - -0.18
+     - n/a
+     - -0.02
+     - 929
+     - not run
+     - n/a
+     - x20_obuf_orientation.rst
+   * - X23
+     - b4643cc, edited
+     - X22 and the area between the keep-out and u_obuf_ram1 held at 35%; not kept
+     - -0.05
+     - n/a
+     - -0.01
+     - 1,057
+     - not run
+     - n/a
+     - x20_obuf_orientation.rst
+   * - X24
+     - b4643cc, edited
+     - X20 and that east area at 35%: cells moved into the strip beside u_fft_d128_ram; not kept
+     - -0.21
+     - n/a
+     - +0.01
+     - 941
+     - not run
+     - n/a
+     - x20_obuf_orientation.rst
