@@ -132,12 +132,8 @@ place_sram u_coef_ram_odd  MY    $x0 $coef_odd_y
 # ----------------------------------------------------------------------------
 
 # The first half of the buffer (macros 0 and 1) sits in the north-east
-# corner above the window unit, both in the kit's orientation. Macro 0
-# faces its data edge south into the gap over macro 1's tie-off edge, and
-# macro 1 faces south towards the window unit. Mirrored, with both data
-# edges in that gap, their 116 data nets left it through the 60 um channel
-# west of them, which overflowed and sent routes across macros 1 and 3
-# (run V12). The second half (macros 2 and 3) is turned, its data
+# corner above the window unit, data edges facing a channel that drops to
+# the transmit pins. The second half (macros 2 and 3) is turned, its data
 # edges sharing a channel that opens south towards the IFFT. They stand on
 # the strap pitch at least 20 um below the north edge, and the band left
 # above them takes no cells. That band is the only way across the north of the block
@@ -154,7 +150,7 @@ set corridor      20.0
 set turned_y      [on_strap_pitch [expr {$y1 - $long_w - $corridor}] down]
 
 place_sram u_obuf_ram0 R0    $obuf_east_x   $obuf_top_y
-place_sram u_obuf_ram1 R0    $obuf_east_x   $obuf_lower_y
+place_sram u_obuf_ram1 MX    $obuf_east_x   $obuf_lower_y
 place_sram u_obuf_ram2 R90   $turned_west_x $turned_y
 place_sram u_obuf_ram3 MXR90 $turned_east_x $turned_y
 set north_band [list $turned_west_x [expr {$turned_y + $long_w}] [expr {$turned_east_x + $long_h}] $y1]
