@@ -138,7 +138,10 @@ is the top-level testbench run ``+test=NAME``.
        turned macros on their best met4 tracks (commit c19eb42, runs V11
        to V15) the global route overflows on 429 edges, most on nets that
        cross u_obuf_ram1 and u_obuf_ram3 past the full channel between
-       them (runs/v12_full_run.rst), and ten router passes leave 518. CI
+       them (runs/v12_full_run.rst), and ten router passes leave 518.
+       With u_obuf_ram1 in the kit's orientation, run V17 overflowed on
+       256 edges but failed the clock pin slew, so it is not kept
+       (runs/v16_clean_build.rst). CI
        floorplan check of
        channel widths (60 um at the narrowest)
    * - R10

@@ -740,7 +740,7 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - v14_route_sessions.rst
    * - X20
      - b4643cc, edited
-     - u_obuf_ram1 in the kit's orientation, data edge south: floorplan to global route at four threads; taken into the flow (274af0b)
+     - u_obuf_ram1 in the kit's orientation, data edge south: floorplan to global route at four threads; in the flow at 274af0b, out again at 6a95ec3 after run V17
      - -0.28
      - n/a
      - -0.25
@@ -788,3 +788,23 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - not run
      - n/a
      - x20_obuf_orientation.rst
+   * - V16
+     - b4643cc
+     - make signoff from an empty build folder at eight threads, 3 h 29 min: both revisions OPEN on pending rows alone, every figure equal to V15's
+     - +0.118 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 429
+     - 124
+     - 65,531
+     - v16_clean_build.rst
+   * - V17
+     - 274af0b
+     - make signoff from an empty build folder at seven threads with u_obuf_ram1 in the kit's orientation: base FAIL on the clock pin slew (191.4 ps at tt, 64-word delay line) and an unlisted crossing; revision not signed off; flow returned at 6a95ec3
+     - +0.169 (sign-off)
+     - 0.00
+     - +0.046 (sign-off)
+     - 256
+     - 141
+     - 65,748
+     - v16_clean_build.rst

@@ -98,8 +98,10 @@ at x 1,700 to 1,900 um, y 400 to 600 um).
 3 Result
 ========
 
-Commit 274af0b takes X20's orientation into the flow. The density limits
-are not taken. Run V17 is that commit's full build.
+Commit 274af0b took X20's orientation into the flow, and its full build,
+run V17 (runs/v16_clean_build.rst), failed the clock pin slew on the
+64-word delay line's leaves at the east edge. Commit 6a95ec3 returns to
+the mirrored macro. The density limits are not taken.
 
 Not run: a density limit at the parser pocket's south edge, and padding of
 the output FIFO's cells in place of a density limit over the east area.

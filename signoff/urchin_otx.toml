@@ -104,8 +104,8 @@ reason = "the SRAM Liberty limits address and mask pins to 0.04 ns, which no kit
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_out_fifo*write_gray", "u_out_fifo*read_gray"]
-reason = "output FIFO sample and header pointers, Gray coded, each bit into a two-register synchronizer"
+from   = ["u_out_fifo*write_gray", "u_out_fifo*read_gray", "u_out_fifo.header_read_pointer[2]"]
+reason = "output FIFO sample and header pointers, Gray coded, each bit into a two-register synchronizer. The header read pointer's top Gray bit equals its binary top bit, and synthesis keeps one register for both, so that synchronizer is fed from header_read_pointer[2]"
 
 [[crossing]]
 scheme = "qualified"

@@ -13,7 +13,8 @@ block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 
 The block is not signed off. Its global route still overflows, so the
 detailed route keeps violations, and the sign-off runs of both revisions
-(run V15, commit 3ad6198) end SIGNOFF OPEN: every failure is on a row of
+(run V15, commit 3ad6198, repeated exactly by run V16, `make signoff` of
+commit b4643cc from an empty build folder) end SIGNOFF OPEN: every failure is on a row of
 signoff/pending. Setup and hold are met in both modes at every corner
 (setup +0.118 ns at ss, hold +0.049 ns at ff), and the clock pin slew at
 tt is 119.0 ps against 150 ps. The views serve the chip's floorplan and
@@ -31,8 +32,12 @@ eight threads, then `signoff run --record` on the base, `make eco
 eco_views eco_gds` and `signoff run --record` on the rounding revision,
 the project's checks on each final database, and both sign-off runs
 again once the two setup rows had left signoff/pending. The rounding
-revision is the layout ECO of that base. Runs are listed in
-runs/runs.rst and recorded in runs/v14_route_sessions.rst.
+revision is the layout ECO of that base. Run V16 ran `make signoff
+ROUTE_WITH_VIOLATIONS=1 THREADS=8` of commit b4643cc in a fresh checkout
+with an empty build folder, and every figure below came out the same.
+The flow files of the present commit are those of b4643cc. Runs are
+listed in runs/runs.rst and recorded in runs/v14_route_sessions.rst and
+runs/v16_clean_build.rst.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
@@ -80,7 +85,7 @@ Open, each on a row of signoff/pending with its figure and cause:
 
 | Row | Figure (base) | Cause |
 |---|---|---|
-| global_route_overflow | 429 edges (best 261, run V5) | six nets cross u_obuf_ram1 and u_obuf_ram3 because the 60 um channel between them, the only way into the gap between u_obuf_ram0 and u_obuf_ram1, is full; the parser's pocket under the control pins |
+| global_route_overflow | 429 edges (256 in run V17, not kept; best kept 261, run V5) | six nets cross u_obuf_ram1 and u_obuf_ram3 because the 60 um channel between them, the only way into the gap between u_obuf_ram0 and u_obuf_ram1, is full; the parser's pocket under the control pins |
 | routing | 570 markers, 54 shorts | ten router passes on the overflowing global route: the twiddle ROM cells south of the output-buffer channel (147), the output buffer's corner (46), the parser's pocket (29) and the turned macros' pin edges |
 | drc | 124 markers | the same |
 | lvs | 13 shorts, 5 wires on a macro's inner met1 to met3 | the same, and the global route's paths across u_obuf_ram1 and u_obuf_ram3 |
@@ -119,7 +124,15 @@ slew at ss between its buffer and a copy beside it (run V12's copies
 stood at their far flops, were legalized 300 um away and missed hold by
 2.07 ns). The overflow was attacked from the west column in runs X10 to
 X18 (runs/x10_bitload_east.rst) and by three earlier attempts listed on
-its pending row.
+its pending row. Standing u_obuf_ram1 in the kit's orientation, so that
+its data edge faces the window unit and only macro 0's data nets pass
+the 60 um channel west of them, took it to 256 edges and every wire off
+the macros' inner metal (runs X20 and V17). Run V17 then placed the
+IFFT's 64-word delay line at the east edge, whose clock leaves reached
+191.4 ps of pin slew at tt, so the flow keeps the mirrored macro until
+that line is placed beside the IFFT (runs/v16_clean_build.rst). Density
+limits over the parser pocket and the east area moved the overflow
+elsewhere (runs X21 to X24, runs/x20_obuf_orientation.rst).
 
 ## Use
 
@@ -145,7 +158,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
-| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (about 2 hours 37 minutes in run V2, from its stage times; run V3 shared the machine with other runs and took longer; the setting stays until the global route closes) |
+| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (3 hours 29 minutes in run V16; the setting stays until the global route closes) |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
 | `make eco_synth`, `make eco`, `make eco_views`, `make eco_gds` | synthesis of the revision, the layout ECO on build/flow/final.odb to build/eco/final.odb, its views and GDS |
 | `make eco_checks` | reset and scan simulations, floorplan check, slack at the changed registers and the room before and after, on the revision |
