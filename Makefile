@@ -314,7 +314,7 @@ FORCE:
 # Reference model and own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model model-check checks gate_rules ci
+.PHONY: model model-check checks gate_rules count_crossing ci
 
 model:
 	python3 model/gen_cases.py
@@ -327,6 +327,11 @@ model-check: model
 # that the rules must catch
 gate_rules:
 	THREADS=3 tests/gates/run.sh
+
+# The walker against a COUNT_SET whose Gray bits cross in different cycles,
+# which the bench cannot show because it may not reach inside the design
+count_crossing:
+	tests/unit/count_crossing/run.sh
 
 checks: $(BUILD)/6_detail_place.odb
 	python3 scripts/reset_xcheck.py
@@ -371,6 +376,7 @@ ci: model-check
 	    $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function || status=1; \
 	    python3 scripts/reset_xcheck.py || status=1; \
 	    $(MAKE) gate_rules || status=1; \
+	    $(MAKE) count_crossing || status=1; \
 	    exit $$status; } > build/signoff/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
 	$(MAKE) detail_place THREADS=$(CI_THREADS) || status=1; \

@@ -370,6 +370,97 @@ def bad_packets(run):
     run.end(last_sample(run, grant) + 300)
 
 
+def lead_max(run):
+    setup(run)
+    run.write_reg(LEAD, 2047)
+
+    # symbols reach the FIFO head about 600 samples early
+    tx_count = FIRST_GRANT + 1500
+    grant = run.at(tx_count - 2148).grant(2, 0, 120, 5, tx_count)
+    run.end(last_sample(run, grant) + 300)
+
+
+def late_head(run):
+    setup(run)
+    run.write_reg(LEAD, 1300)
+
+    # Symbol 0 keeps the lead it was examined with and is dropped late at the
+    # FIFO head. The later symbols are examined with the reset value.
+    tx_count = FIRST_GRANT + 1000
+    grant = run.at(tx_count - 1501).grant(3, 0, 120, 6, tx_count)
+    run.at(tx_count - 1330).write_reg(LEAD, 1448)
+    run.end(last_sample(run, grant) + 300)
+
+
+def abutting(run):
+    setup(run)
+    run.write_reg(ROLLOFF, 0)
+
+    # B starts at A's end and reaches the FIFO head late
+    start_a = FIRST_GRANT + 1000
+    grant_a = run.at(start_a - 1448 - 400).grant(1, 0, 120, 1, start_a)
+    run.at(start_a - 1440).write_reg(LEAD, 1300)
+    grant_b = run.grant(6, 0, 120, 1, last_sample(run, grant_a))
+    run.end(last_sample(run, grant_b) + 300)
+
+
+def bitload_reset(run):
+    setup(run)
+
+    # Grant A waits for its release while the walker reads its loadings, and
+    # the BITLOAD_WRITE offered right behind it is taken whole
+    gate = 2400
+    run.at(gate).grant(2, 0, 120, 1, gate + 1448 + 600)
+    words = loading_words(lambda m, p: 12 - (m + 3 * p) % 12)
+    run.bitload_write(40, words[40:45])
+
+    # in the walker's total pass, about 60 cycles after the last payload word
+    cut = gate + 45
+    run.core_reset(cut, cycles=8)
+
+    # grant B maps the new loadings of minislots 40 to 44
+    run.at(cut + 100).page_swap()
+    tx_count = cut + 2600
+    grant = run.at(tx_count - 1448 - 900).grant(3, 30, 30, 2, tx_count)
+    run.end(last_sample(run, grant) + 300)
+
+
+def count_set_core_reset(run):
+    setup(run)
+    run.at(2400).write_reg(COUNT_SET, 3_000_000)
+
+    # Each COUNT_SET loads about the count that the counter has when the load
+    # lands, so a load that a core reset cuts leaves the same count as one
+    # that lands. The reset follows the payload by 0 to 3 sample clocks and
+    # lasts 1 to 6 cycles.
+    count = 3_000_000 + 400
+    for trial, (delay, cycles) in enumerate([(0, 1), (1, 3), (2, 6), (3, 2)]):
+        value = count + 3
+        run.at(count).write_reg(COUNT_SET, value)
+        run.core_reset(value + delay, cycles=cycles)
+        gate = value + delay + 100
+        grant = run.at(gate).grant(trial, 0, 120, 1, gate + 1448 + 150)
+        count = last_sample(run, grant) + 400
+    run.end(count)
+
+
+def count_set_sample_reset(run):
+    setup(run)
+    run.sample_reset(2400, samples=24)
+
+    # A coefficient write is taken while the sample domain is in reset, and
+    # the COUNT_SET header behind it waits for the reset to end
+    new_i, new_q = coefficients(run.rng)
+    bins = slice(32 + 8 * 40, 32 + 8 * 42)
+    run.coef_write(32 + 8 * 40, new_i[bins], new_q[bins])
+    value = 5_000_000
+    run.stalls_until(run.resets[-1]["release"] + 16).write_reg(COUNT_SET, value)
+
+    gate = value + 200
+    grant = run.at(gate).grant(5, 30, 30, 2, gate + 1448 + 150)
+    run.end(last_sample(run, grant) + 300)
+
+
 RUNS = [
     ("workload", workload, 1),
     ("lead_low", lead_low, 2),
@@ -382,6 +473,12 @@ RUNS = [
     ("ranging", ranging, 9),
     ("long_prefix", long_prefix, 10),
     ("bad_packets", bad_packets, 11),
+    ("lead_max", lead_max, 12),
+    ("late_head", late_head, 13),
+    ("abutting", abutting, 14),
+    ("bitload_reset", bitload_reset, 12),
+    ("count_set_core_reset", count_set_core_reset, 13),
+    ("count_set_sample_reset", count_set_sample_reset, 14),
 ]
 
 

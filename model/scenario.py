@@ -23,9 +23,14 @@ LATENCY_FLOOR = 2047 * CYCLE
 PARSE_SLACK = 16 * CYCLE
 COUNT_LAG = 4
 DUE_LIMIT = 8
+LOAD_LIMIT = 8
 MARGIN = 4
 SCATTER_MARGIN = 20
 LEAD_FLOOR = 1437
+SEND_FLOOR = 2093 * CYCLE + 4
+HALF_LEFT = 512
+FIFO_AHEAD = 48
+DISCARD_LIMIT = 60
 
 # ----------------------------------------------------------------------------
 # Packets, registers and status words
@@ -227,6 +232,7 @@ class Run:
         self.pending_late = None
         self.end_count = None
         self.lead_writes = []
+        self.count_sets = []
 
         # Both resets are applied together at power-on, so bit 0 of the first
         # RESET_DONE and a separate sample-domain RESET_DONE are both allowed.
@@ -299,10 +305,11 @@ class Run:
             self.space_origin[self.space] = value & MASK32
             self.space_time[self.space] = words[-1].late + 1
             self.stream_floor = words[-1].late
+            self.count_sets.append((words[-1].early, words[-1].late + LOAD_LIMIT + COUNT_LAG, self.space))
         elif address in REGISTER_BITS:
             self.registers[address] = value & ((1 << REGISTER_BITS[address]) - 1)
         if address == LEAD:
-            self.lead_writes.append((len(self.ctl), words[-1].early, self.registers[LEAD]))
+            self.lead_writes.append((len(self.ctl), words[-1].early, words[-1].late, self.registers[LEAD]))
 
     def read_reg(self, address, extra=0):
         word = self.emit([(READ_REG << 28) | extra | address])[0]
@@ -387,6 +394,13 @@ class Run:
     def core_reset(self, count, cycles=12, mask_after=8):
         time = self.time_of(count)
         release = time + cycles * CYCLE + 1
+
+        # The model applies every word of the stream, so each must be taken at
+        # least 3 cycles before the reset, the time that a memory write needs
+        for word in self.ctl:
+            if word.epoch == self.epoch and word.late + 3 * CYCLE > time:
+                raise ScenarioError(f"{self.name}: control word {word.data:08x} too close to the core reset")
+
         self.action(ACT_CORE_RESET, count, cycles, mask_after)
         self.resets.append(dict(kind="core", time=time, release=release, count=count & MASK32,
                                 space=self.space, epoch=self.epoch, flushed=0))
@@ -451,10 +465,15 @@ class Run:
         walker_free = 0.0
         scatter_free = 0.0
         resets = list(self.resets)
+        buffered = []
+        held = None
+        held_walk = (0.0, 0.0)
 
         for item in self.stream:
             if isinstance(item, dict):
                 reset = item
+                buffered = []
+                held = None
                 if reset["kind"] == "core":
                     position = 0
                     scatter_free = reset["release"]
@@ -472,21 +491,32 @@ class Run:
                 symbol = Symbol(grant, index, position)
                 position += grant.bits
                 self.symbols.append(symbol)
-                due = self.time_of((symbol.start - grant.lead) & MASK32, grant.space)
                 exam_early = max(parse_early, exam_floor)
                 exam_late = max(parse_late, walker_free)
+                symbol.lead = self.lead_at(symbol, exam_early, exam_late)
+                due = self.time_of((symbol.start - symbol.lead) & MASK32, grant.space)
                 reset = next((r for r in resets if r["epoch"] == grant.epoch), None)
                 symbol.cut = None if reset is None else reset["count"]
                 symbol.tail_cut = None
 
-                # LEAD is taken when the walker first examines the symbol
-                for ctl_index, write_early, value in self.lead_writes:
-                    if ctl_index > grant.ctl_index and value != grant.lead and write_early <= exam_late:
-                        raise ScenarioError(f"{self.name}: LEAD written before symbol {index} of grant "
-                                            f"at {grant.tx_count} is examined")
-
                 late = exam_early - COUNT_LAG - due > DUE_LIMIT + MARGIN
                 on_time = exam_late - due < DUE_LIMIT - MARGIN
+
+                # The symbol after one held for a buffer half is not checked
+                # for being due. A walker that went idle in between forgets
+                # the hold.
+                waived = held
+                held = None
+                if index == 0 and waived is not None:
+                    if parse_early > held_walk[1] + MARGIN:
+                        waived = None
+                    elif parse_late + MARGIN > held_walk[0]:
+                        waived = "possible"
+                if waived == "certain":
+                    late, on_time = False, True
+                elif waived == "possible" and not on_time:
+                    raise ScenarioError(f"{self.name}: symbol {index} of grant at {grant.tx_count} "
+                                        f"may or may not follow a held symbol")
                 if not late and not on_time:
                     raise ScenarioError(f"{self.name}: symbol {index} of grant at {grant.tx_count} "
                                         f"is neither certainly late nor on time")
@@ -496,6 +526,17 @@ class Run:
                 else:
                     release_early = max(exam_early, due)
                     release_late = max(exam_late, due + COUNT_LAG) + 2
+
+                    # output buffer hold: a release waits until a half is
+                    # free or has at most HALF_LEFT samples left to read
+                    if len(buffered) >= 2:
+                        free_early, free_late = self.half_free(buffered[-2])
+                        if free_early > release_late:
+                            held = "certain"
+                        elif free_late + 2 > release_early:
+                            held = "possible"
+                        release_early = max(release_early, free_early)
+                        release_late = max(release_late, free_late + 2)
 
                 # a reset before the walker is done with the symbol
                 if reset is not None:
@@ -510,6 +551,8 @@ class Run:
                             reset["discard_bits"] = reset.get("discard_bits", 0) + grant.bits
                         continue
 
+                self.check_count_sets(symbol, exam_early, exam_late if late else None)
+
                 if late:
                     symbol.fate = "late"
                     self.status(exam_early, exam_late + 3, "walker", LATE_START,
@@ -520,12 +563,14 @@ class Run:
                     continue
 
                 symbol.release = (release_early, release_late)
+                buffered.append(symbol)
                 if scatter_free > release_early - SCATTER_MARGIN:
                     raise ScenarioError(f"{self.name}: scatter still busy at release of symbol {index} "
                                         f"of grant at {grant.tx_count}")
                 scatter_end = release_late + SYMBOL_WALK
                 exam_floor = release_early
                 walker_free = scatter_end
+                held_walk = (release_early + SYMBOL_WALK, scatter_end)
                 scatter_free = scatter_end
                 start_time = self.time_of(symbol.start, grant.space)
 
@@ -534,7 +579,17 @@ class Run:
                         and release_early < reset["time"] < start_time + 2):
                     raise ScenarioError(f"{self.name}: sample reset while a released symbol waits to start")
 
-                if grant.head_late:
+                if grant.head_late and symbol.lead >= LEAD_FLOOR:
+                    raise ScenarioError(f"{self.name}: a lead of {symbol.lead} covers the planned latency")
+                released_late = start_time - release_late < LATENCY_FLOOR - 20
+                if not grant.head_late and released_late and start_time - release_early >= LATENCY_FLOOR - 20:
+                    raise ScenarioError(f"{self.name}: symbol {index} of grant at {grant.tx_count} "
+                                        f"may or may not be released in time")
+                if not grant.head_late and not released_late and start_time - release_late < SEND_FLOOR:
+                    raise ScenarioError(f"{self.name}: symbol {index} of grant at {grant.tx_count} "
+                                        f"may reach the FIFO head late")
+
+                if grant.head_late or released_late:
                     # a symbol that continues a burst leaves its predecessor's
                     # tail unsent, and the FIFO runs empty at its start count
                     symbol.fate = "output_drop"
@@ -545,12 +600,19 @@ class Run:
                                     (1 << 16) | (previous.start & 0xFFFF))
                     elif previous is not None and previous.fate == "underrun":
                         raise ScenarioError(f"{self.name}: late symbol after an encoder underrun")
-                    self.status(start_time, release_late + 1600, "sample", OUTPUT_DROP, symbol.start & 0xFFFF)
-                elif start_time - release_late < LATENCY_FLOOR - 20:
-                    symbol.fate = "output_drop"
-                    self.status(release_early + LATENCY_FLOOR, release_late + 1600, "sample",
-                                OUTPUT_DROP, symbol.start & 0xFFFF)
-                elif index in grant.underruns:
+                    drop_early = start_time if grant.head_late else release_early + LATENCY_FLOOR
+                    symbol.drop = self.status(drop_early, release_late + 1600, "sample", OUTPUT_DROP,
+                                              symbol.start & 0xFFFF)
+                    previous = symbol
+                    continue
+
+                # discard behind a late drop
+                if (previous is not None and previous.fate == "output_drop" and previous.grant.space == grant.space
+                        and previous.drop.late + DISCARD_LIMIT > start_time - MARGIN):
+                    raise ScenarioError(f"{self.name}: symbol {index} of grant at {grant.tx_count} may meet "
+                                        f"the discard of the symbol before it")
+
+                if index in grant.underruns:
                     symbol.fate = "underrun"
                     target_bin, resume = grant.underruns[index]
                     out_bin, out_position = self.underrun_bin(grant, symbol, target_bin)
@@ -573,6 +635,54 @@ class Run:
                 self.status(done.early, done.late + 4, "reset", FLUSH, reset["flushed"])
 
         self.settle_pages()
+
+    def lead_at(self, symbol, exam_early, exam_late):
+        """LEAD in effect when the walker first examines the symbol."""
+        grant = symbol.grant
+        lead = grant.lead
+        for ctl_index, write_early, write_late, value in self.lead_writes:
+            if ctl_index <= grant.ctl_index:
+                continue
+            if write_late + MARGIN < exam_early:
+                lead = value
+            elif write_early > exam_late:
+                break
+            elif value != lead:
+                raise ScenarioError(f"{self.name}: LEAD written while symbol {symbol.index} of grant "
+                                    f"at {grant.tx_count} may be examined")
+        return lead
+
+    def half_free(self, symbol):
+        """Window in which the symbol's buffer half counts as free."""
+        grant = symbol.grant
+        span = grant.span()
+        start_time = self.time_of(symbol.start, grant.space)
+        written = symbol.release[0] + LATENCY_FLOOR - FIFO_AHEAD
+
+        # A symbol sent past its last HALF_LEFT samples is read at the sample
+        # rate up to that point.
+        sent = span
+        if symbol.tail_cut is not None:
+            sent = signed32(symbol.tail_cut - symbol.start) + 1
+        if symbol.fate in ("sent", "underrun") and sent >= span - HALF_LEFT:
+            return (max(written, start_time + span - HALF_LEFT - FIFO_AHEAD),
+                    start_time + span - HALF_LEFT + MARGIN)
+
+        # a dropped symbol's half is given up at its drop
+        if symbol.fate == "output_drop":
+            return written, symbol.drop.late + DISCARD_LIMIT
+        raise ScenarioError(f"{self.name}: buffer half of symbol {symbol.index} of grant "
+                            f"at {grant.tx_count} has no known release")
+
+    def check_count_sets(self, symbol, exam_early, decided):
+        """No COUNT_SET while the walker or the datapath holds the symbol."""
+        grant = symbol.grant
+        if decided is None:
+            decided = self.time_of(symbol.start, grant.space) + grant.span()
+        for early, late, space in self.count_sets:
+            if space > grant.space and early < decided + MARGIN and late > exam_early - MARGIN:
+                raise ScenarioError(f"{self.name}: COUNT_SET while symbol {symbol.index} of grant "
+                                    f"at {grant.tx_count} is in flight")
 
     def data_positions(self, grant, symbol):
         position = symbol.position
@@ -851,5 +961,5 @@ class Run:
             fates[symbol.fate] = fates.get(symbol.fate, 0) + 1
         checked = sum(s["length"] for s in self.segments if s["kind"] == TX_CHECK)
         fate_text = " ".join(f"{k}={v}" for k, v in sorted(fates.items()))
-        return (f"{self.name:13s} symbols {fate_text:40s} samples {checked:6d} "
+        return (f"{self.name:22s} symbols {fate_text:40s} samples {checked:6d} "
                 f"status {len(self.expected):3d} control words {len(self.ctl):5d}")

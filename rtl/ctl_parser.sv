@@ -440,6 +440,7 @@ module ctl_parser (
 
     typedef enum logic [1:0] {
         LOAD_IDLE,
+        LOAD_WAIT,
         LOAD_REQUEST,
         LOAD_RELEASE
     } load_state_t;
@@ -447,24 +448,36 @@ module ctl_parser (
     load_state_t load_state;
     logic        count_set_start;
     logic        count_set_busy;
+    logic        receiver_idle;
 
     assign count_set_start = write_reg_payload && register_address == REG_COUNT_SET;
     assign count_set_busy  = load_state != LOAD_IDLE;
+    assign receiver_idle   = !count_set_ack && sample_seen_n;
 
-    // A request still unanswered when the sample domain resets is withdrawn,
-    // because the receiver is held in reset for as long as sample_seen_n is low.
+    // A request is raised only once the previous acknowledge has fallen and
+    // the receiver is out of reset. A COUNT_SET taken just after a core reset,
+    // which ends the handshake on this side only, or just as a sample reset
+    // starts waits in LOAD_WAIT for both. A request still unanswered when the
+    // sample domain resets is withdrawn, because the receiver is held in
+    // reset for as long as sample_seen_n is low.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            load_state      <= LOAD_IDLE;
-            count_set_req   <= 1'b0;
-            count_set_value <= 32'd0;
+            load_state    <= LOAD_IDLE;
+            count_set_req <= 1'b0;
         end else begin
             case (load_state)
                 LOAD_IDLE: begin
-                    if (count_set_start) begin
-                        load_state      <= LOAD_REQUEST;
-                        count_set_req   <= 1'b1;
-                        count_set_value <= payload;
+                    if (count_set_start && receiver_idle) begin
+                        load_state    <= LOAD_REQUEST;
+                        count_set_req <= 1'b1;
+                    end else if (count_set_start) begin
+                        load_state <= LOAD_WAIT;
+                    end
+                end
+                LOAD_WAIT: begin
+                    if (receiver_idle) begin
+                        load_state    <= LOAD_REQUEST;
+                        count_set_req <= 1'b1;
                     end
                 end
                 LOAD_REQUEST: begin
@@ -482,13 +495,22 @@ module ctl_parser (
         end
     end
 
+    // The value has no reset, so that a request which the sample domain has
+    // already taken in still loads this value when a core reset cuts it
+    always_ff @(posedge gated_clk) begin
+        if (count_set_start) begin
+            count_set_value <= payload;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Ready
     // ------------------------------------------------------------------------
 
     // Because ctl_ready is a register, a header that may have to wait is
     // first seen with ctl_ready low and is taken one cycle later when its own
-    // hold is clear. No hold below can be set again without a new word.
+    // hold is clear. No hold below can be set again without a new word, except
+    // by a sample-domain reset, which opens the clock gate to lower ctl_ready.
     logic       queue_hold;
     logic       page_hold;
     logic       swap_hold;
@@ -511,7 +533,8 @@ module ctl_parser (
     assign swap_hold      = bitload_busy || bitload_push;
     assign count_set_hold = count_set_busy
                          || count_set_start
-                         || (payload_accept && packet_op == OP_WRITE_REG && register_address == REG_COUNT_SET);
+                         || (payload_accept && packet_op == OP_WRITE_REG && register_address == REG_COUNT_SET)
+                         || !sample_seen_n;
     assign any_hold       = queue_hold || page_hold || swap_hold || count_set_hold;
 
     always_comb begin
@@ -631,6 +654,7 @@ module ctl_parser (
                        || coef_busy
                        || bitload_busy
                        || count_set_busy
+                       || (!sample_seen_n && ctl_ready)
                        || page_free_event
                        || grant_pop
                        || (out_event_req != out_event_ack)

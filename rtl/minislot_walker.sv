@@ -45,12 +45,14 @@ module minislot_walker (
     output logic [2:0]  sym_rolloff,
     output logic        sym_epoch,
     input  logic        scatter_ready_for_symbol,
+    input  logic        obuf_ready,
     output logic        discard_valid,
     output logic [23:0] discard_bits,
     input  logic        discard_ready,
     output logic        walker_event_valid,
     output logic [31:0] walker_event_word,
-    output logic        symbol_in_progress
+    output logic        symbol_in_progress,
+    output logic        symbol_release
 );
 
     localparam logic [1:0] KIND_ZERO  = 2'd0;
@@ -122,6 +124,7 @@ module minislot_walker (
     logic [31:0] difference;
     logic [7:0]  symbol_index;
     logic        examined;
+    logic        buffer_held;
 
     logic [10:0] load_sum;
     logic [13:0] total;
@@ -167,7 +170,7 @@ module minislot_walker (
 
     assign sample_fall    = seen_q && !sample_seen_n;
     assign due            = !difference[31] && (difference[30:4] != 27'd0 || difference[3:0] > 4'd8);
-    assign release_ok     = !difference[31] && scatter_ready_for_symbol && !discard_valid;
+    assign release_ok     = !difference[31] && scatter_ready_for_symbol && !discard_valid && obuf_ready;
     assign discard_slot   = !discard_valid || discard_ready;
     assign last_symbol    = symbol_index + 8'd1 == symbols;
     assign first_start    = grant_tx_count + {{16{grant_ranging_int[15]}}, grant_ranging_int};
@@ -186,6 +189,7 @@ module minislot_walker (
     assign grant_ready        = state == ST_IDLE;
     assign walker_page        = page;
     assign symbol_in_progress = bin_valid;
+    assign symbol_release     = bin_valid && bin_first;
 
     // Next bin of the walk
     logic [9:0] next_bin;
@@ -212,7 +216,9 @@ module minislot_walker (
     end
 
     // Bit-loading reads run one minislot ahead in a walk and one per cycle
-    // in a pass. Reads go before parser writes.
+    // in a pass. Walk reads go first, then parser writes, then pass reads.
+    // A pass therefore never holds a taken word in the parser's write
+    // buffer, where a core reset would clear it.
     logic       walk_read;
     logic       pass_read;
     logic       read_request;
@@ -223,10 +229,10 @@ module minislot_walker (
 
     assign walk_read    = state == ST_WALK && minislot_boundary && bin_index[9:3] >= 7'd2
                        && reads_skip == 7'd0 && reads_left != 7'd0;
-    assign pass_read    = pass_active && pass_left != 7'd0;
+    assign pass_read    = pass_active && pass_left != 7'd0 && !bl_wr_valid;
     assign read_request = walk_read || pass_read;
     assign read_address = walk_read ? {page, read_ms} : {page, pass_ms};
-    assign bl_wr_ready  = !read_request;
+    assign bl_wr_ready  = !walk_read;
     assign read_active  = (bl_ram_enable && !bl_ram_write) || read_tag1 || read_tag2;
     assign read_load    = 4'(bl_ram_rdata >> {profile, 2'b00});
     assign read_loaded  = read_load != 4'd0 && read_load <= 4'd12;
@@ -288,6 +294,7 @@ module minislot_walker (
             difference         <= 32'd0;
             symbol_index       <= 8'd0;
             examined           <= 1'b0;
+            buffer_held        <= 1'b0;
             load_sum           <= 11'd0;
             total              <= 14'd0;
             total_known        <= 1'b0;
@@ -364,6 +371,9 @@ module minislot_walker (
 
             case (state)
                 ST_IDLE: begin
+                    if (!grant_valid) begin
+                        buffer_held <= 1'b0;
+                    end
                     if (grant_valid) begin
                         profile          <= grant_profile;
                         first_ms         <= grant_first_ms;
@@ -391,9 +401,12 @@ module minislot_walker (
                         flush_left <= symbols - symbol_index;
                         state      <= ST_FLUSH;
                     end else begin
-                        target   <= start_count - {21'd0, lead};
-                        examined <= 1'b0;
-                        state    <= ST_SETTLE;
+                        // The symbol after one held for a buffer half skips
+                        // the due check, because the hold made it late
+                        target      <= start_count - {21'd0, lead};
+                        examined    <= buffer_held;
+                        buffer_held <= 1'b0;
+                        state       <= ST_SETTLE;
                     end
                 end
 
@@ -407,6 +420,9 @@ module minislot_walker (
                         state      <= ST_FLUSH;
                     end else if (!count_stale) begin
                         examined <= 1'b1;
+                        if (examined && !difference[31] && !obuf_ready) begin
+                            buffer_held <= 1'b1;
+                        end
                         if (!examined && due) begin
                             walker_event_valid <= 1'b1;
                             walker_event_word  <= {TYPE_LATE_START, 4'd0, symbol_index, start_count[15:0]};

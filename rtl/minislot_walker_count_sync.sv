@@ -14,7 +14,8 @@ module minislot_walker_count_sync (
     logic [31:0] count_gray;
     logic [31:0] byte_prefix;
     logic [3:0]  byte_parity;
-    logic        previous_lsb;
+    logic [31:0] previous_count;
+    logic [31:0] count_step;
 
     sync_2ff #(
         .WIDTH (32)
@@ -52,18 +53,24 @@ module minislot_walker_count_sync (
         end
     end
 
-    // The count is stale from reset, and while the sample domain is in
-    // reset, until its lowest bit is seen to toggle.
+    // The count is stale from reset and while the sample domain is in reset.
+    // A COUNT_SET changes many Gray bits in one sample clock, and the core
+    // can take them over two edges, so a step other than 0 or 1 also marks
+    // the count stale until its next step of one.
+    assign count_step = count_now - previous_count;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            previous_lsb <= 1'b0;
-            count_stale  <= 1'b1;
+            previous_count <= 32'd0;
+            count_stale    <= 1'b1;
         end else begin
-            previous_lsb <= count_now[0];
+            previous_count <= count_now;
             if (!sample_seen_n) begin
                 count_stale <= 1'b1;
-            end else if (count_now[0] != previous_lsb) begin
+            end else if (count_step == 32'd1) begin
                 count_stale <= 1'b0;
+            end else if (count_step != 32'd0) begin
+                count_stale <= 1'b1;
             end
         end
     end

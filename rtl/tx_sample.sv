@@ -15,6 +15,7 @@ module tx_sample (
     input  logic [31:0] head_start,
     input  logic [7:0]  head_frac,
     output logic        head_pop,
+    output logic        drop_toggle,
 
     output logic [31:0] count_gray,
     input  logic        count_set_req,
@@ -55,8 +56,9 @@ module tx_sample (
     assign count_load = count_set_sync && !count_set_ack;
     assign count_next = count_load ? count_set_value : count + 32'd1;
 
-    // A load changes many bits of count_gray at once, so the core copy may
-    // show one wrong value right after a COUNT_SET
+    // A load changes many bits of count_gray at once, so the core copy can
+    // read one mixed value after a COUNT_SET. The core ignores its copy until
+    // it next steps by one.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count         <= 32'd0;
@@ -122,6 +124,16 @@ module tx_sample (
             in_burst <= 1'b0;
         end else if (underrun) begin
             in_burst <= 1'b0;
+        end
+    end
+
+    // Late drop notice to the window unit, which then stops reading the
+    // dropped symbol
+    always_ff @(posedge clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            drop_toggle <= 1'b0;
+        end else if (drop_late) begin
+            drop_toggle <= !drop_toggle;
         end
     end
 

@@ -24,6 +24,9 @@ module tx_window #(
     input  logic [11:0]          desc_symbol_cycles,
     input  logic                 report_enable,
 
+    input  logic                 symbol_release,
+    output logic                 obuf_ready,
+
     output logic [3:0]           obuf_enable,
     output logic [3:0]           obuf_write,
     output logic [3:0][8:0]      obuf_addr,
@@ -39,6 +42,7 @@ module tx_window #(
     output logic [11:0]          fifo_q,
     output logic [31:0]          fifo_start,
     output logic [7:0]           fifo_frac,
+    input  logic                 drop_toggle_async,
 
     output logic                 window_event_valid,
     output logic [31:0]          window_event_word
@@ -46,8 +50,11 @@ module tx_window #(
 
     localparam int SHIFT = FFT_WIDTH - 12;
 
+    localparam logic [3:0] TYPE_OUTPUT_DROP   = 4'h4;
+    localparam logic [3:0] TYPE_SYMBOL_REPORT = 4'h9;
+
     // ------------------------------------------------------------------------
-    // Clock gate and sample reset copy
+    // Clock gate, sample reset copy and late drop notice
     // ------------------------------------------------------------------------
 
     logic gated_clk;
@@ -58,10 +65,26 @@ module tx_window #(
     logic flush;
     logic epoch;
     logic [15:0] now;
+    logic late_drop_sync;
+    logic late_drop_last;
+    logic late_drop_seen;
 
     assign sample_seen = sample_seen_n;
 
-    assign gate_enable = fft_out_valid || desc_valid || busy || (sample_seen != sample_seen_last);
+    // Runs on the free clock, so that a notice wakes the gate
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_late_drop_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (drop_toggle_async),
+        .q     (late_drop_sync)
+    );
+
+    assign late_drop_seen = (late_drop_sync != late_drop_last);
+
+    assign gate_enable = fft_out_valid || desc_valid || symbol_release || busy
+                         || (sample_seen != sample_seen_last) || late_drop_seen;
 
     clock_gate u_clock_gate (
         .clk       (clk),
@@ -76,10 +99,12 @@ module tx_window #(
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_seen_last <= 1'b1;
+            late_drop_last   <= 1'b0;
             epoch            <= 1'b0;
             now              <= 16'd0;
         end else begin
             sample_seen_last <= sample_seen;
+            late_drop_last   <= late_drop_sync;
             if (sample_seen_last && !sample_seen) begin
                 epoch <= !epoch;
             end
@@ -162,13 +187,17 @@ module tx_window #(
     logic [9:0]           stage_write_position;
     logic signed [11:0]   stage_write_i;
     logic signed [11:0]   stage_write_q;
+    logic                 output_drop;
     logic [1:0]           half_busy;
     logic [1:0]           half_full;
 
     // A symbol whose half is still held by an unread symbol is not written
-    assign accept  = fft_out_valid && fft_out_first && head_keep && !flush
-                     && (!half_busy[write_half] || write_active);
-    assign abandon = fft_out_valid && fft_out_first && write_active && !accept;
+    // but reported. The walker's release rule makes this possible only after
+    // the counter is moved back.
+    assign accept      = fft_out_valid && fft_out_first && head_keep && !flush
+                         && (!half_busy[write_half] || write_active);
+    assign abandon     = fft_out_valid && fft_out_first && write_active && !accept;
+    assign output_drop = fft_out_valid && fft_out_first && head_keep && !flush && !accept;
 
     assign write_take = fft_out_valid && !flush && (fft_out_first ? accept : write_active);
     assign write_done = write_take && !fft_out_first && (write_position == 10'd1023);
@@ -248,6 +277,16 @@ module tx_window #(
     logic [15:0] half_stamp   [2];
     logic        read_half;
     logic        release_half;
+    logic        late_drop;
+    logic        current_active;
+    logic        next_active;
+
+    // A late drop at the FIFO head is of the latest symbol whose first
+    // sample was issued, which is the next symbol while both are read. That
+    // symbol and the one before it are given up at once. The notice comes
+    // some 45 samples after that first sample at most, and the following
+    // first sample is at least 768 samples later, so it cannot be mistaken.
+    assign late_drop = late_drop_seen && current_active && !flush;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -260,6 +299,14 @@ module tx_window #(
             if (release_half) begin
                 half_busy[read_half] <= 1'b0;
                 half_full[read_half] <= 1'b0;
+            end
+            if (late_drop) begin
+                half_busy[read_half] <= 1'b0;
+                half_full[read_half] <= 1'b0;
+                if (next_active) begin
+                    half_busy[!read_half] <= 1'b0;
+                    half_full[!read_half] <= 1'b0;
+                end
             end
             if (abandon) begin
                 half_busy[write_half] <= 1'b0;
@@ -294,6 +341,7 @@ module tx_window #(
     logic [7:0]  current_ramp;
     logic [10:0] current_length;
     logic [10:0] current_last_index;
+    logic [10:0] current_ending_index;
     logic [31:0] next_start_held;
     logic [31:0] current_start_held;
     logic        start_known;
@@ -319,10 +367,11 @@ module tx_window #(
     end
 
     // Held one cycle behind read_half, which is safe because a new current
-    // symbol is never at its end in its first cycle
+    // symbol is never at its end, nor 512 samples from it, in its first cycle
     always_ff @(posedge gated_clk) begin
-        current_length     <= 11'd1024 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
-        current_last_index <= 11'd1023 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
+        current_length       <= 11'd1024 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
+        current_last_index   <= 11'd1023 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
+        current_ending_index <= 11'd512 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
     end
 
     // The next symbol continues the burst when it starts at most at the end
@@ -338,9 +387,9 @@ module tx_window #(
             follow_known     <= 1'b0;
             follow           <= 1'b0;
         end else begin
-            start_known      <= next_known && !release_half && !flush;
-            difference_known <= start_known && !release_half && !flush;
-            follow_known     <= difference_known && !release_half && !flush;
+            start_known      <= next_known && !release_half && !late_drop && !flush;
+            difference_known <= start_known && !release_half && !late_drop && !flush;
+            follow_known     <= difference_known && !release_half && !late_drop && !flush;
             follow           <= (difference_high == {15'd0, difference_low[16]})
                                 && (difference_low[15:11] == 5'd0)
                                 && (difference_low[10:0] >= 11'd768)
@@ -360,16 +409,13 @@ module tx_window #(
     // Read sequencer
     // ------------------------------------------------------------------------
 
-    logic        current_active;
     logic [10:0] current_index;
-    logic        next_active;
     logic [10:0] next_index;
     logic [10:0] read_index;
     logic [10:0] next_read_index;
     logic        current_end;
     logic        overlap_start;
     logic        need_next;
-    logic        continues;
     logic        issue;
     logic        sample_first;
     logic        sample_last;
@@ -382,13 +428,15 @@ module tx_window #(
     assign current_end     = (read_index == current_last_index);
     assign overlap_start   = follow_known && follow && !next_active && (read_index == follow_offset);
     assign need_next       = next_active || overlap_start;
-    assign continues       = need_next || (follow_known && follow && (follow_offset == current_length));
 
     // A next symbol that is due but not yet written holds the stream
-    assign issue = half_full[read_half] && fifo_room && !flush && (!need_next || half_full[!read_half]);
+    assign issue = half_full[read_half] && fifo_room && !flush && !late_drop
+                   && (!need_next || half_full[!read_half]);
 
+    // A next symbol that starts right after the last sample begins a new
+    // burst, so the last sample is marked
     assign sample_first = !current_active || overlap_start;
-    assign sample_last  = current_end && !continues;
+    assign sample_last  = current_end && !need_next;
     assign first_half   = current_active ? !read_half : read_half;
     assign release_half = issue && current_end;
 
@@ -406,6 +454,10 @@ module tx_window #(
             read_half      <= 1'b0;
             current_active <= 1'b0;
             next_active    <= 1'b0;
+        end else if (late_drop) begin
+            read_half      <= next_active ? read_half : !read_half;
+            current_active <= 1'b0;
+            next_active    <= 1'b0;
         end else if (issue) begin
             if (current_end) begin
                 read_half      <= !read_half;
@@ -418,6 +470,31 @@ module tx_window #(
                 next_active    <= need_next;
                 next_index     <= next_read_index + 11'd1;
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Room for released symbols
+    // ------------------------------------------------------------------------
+
+    // A symbol takes a half when it leaves the IFFT, 1,053 cycles after
+    // its release. A half with at most 512 samples left to read is free by
+    // then, because its first sample has left the FIFO head and the rest
+    // drains at the sample rate.
+    logic [1:0] in_flight;
+    logic       half_ending;
+    logic [1:0] halves_free;
+
+    assign half_ending = half_full[read_half] && current_active && (current_index >= current_ending_index);
+    assign halves_free = 2'(!half_busy[0]) + 2'(!half_busy[1]) + 2'(half_ending);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_flight  <= 2'd0;
+            obuf_ready <= 1'b1;
+        end else begin
+            in_flight  <= in_flight + 2'(symbol_release) - 2'(fft_out_valid && fft_out_first);
+            obuf_ready <= (in_flight < halves_free);
         end
     end
 
@@ -650,7 +727,7 @@ module tx_window #(
     end
 
     // ------------------------------------------------------------------------
-    // Symbol report
+    // Symbol report and OUTPUT_DROP
     // ------------------------------------------------------------------------
 
     // The descriptor comes with the symbol's last bin, so the symbol cycles
@@ -662,6 +739,8 @@ module tx_window #(
     logic [3:0]  report_start;
     logic [16:0] report_latency;
     logic [11:0] latency_field;
+    logic        drop_pending;
+    logic [15:0] drop_start;
 
     always_ff @(posedge gated_clk) begin
         report_half <= stage_first_half[6];
@@ -670,10 +749,23 @@ module tx_window #(
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             report_valid       <= 1'b0;
+            drop_pending       <= 1'b0;
             window_event_valid <= 1'b0;
         end else begin
             report_valid       <= fifo_valid && fifo_first && report_enable && !flush;
-            window_event_valid <= report_valid;
+            window_event_valid <= report_valid || drop_pending;
+            if (output_drop) begin
+                drop_pending <= 1'b1;
+            end else if (!report_valid) begin
+                drop_pending <= 1'b0;
+            end
+        end
+    end
+
+    // A drop that meets a report waits one cycle behind it
+    always_ff @(posedge gated_clk) begin
+        if (output_drop) begin
+            drop_start <= queue_start[queue_read_pointer][15:0];
         end
     end
 
@@ -687,7 +779,11 @@ module tx_window #(
     assign latency_field  = (report_latency[16:12] != 5'd0) ? 12'd4095 : report_latency[11:0];
 
     always_ff @(posedge gated_clk) begin
-        window_event_word <= {4'h9, latency_field, report_cycles, report_start};
+        if (report_valid) begin
+            window_event_word <= {TYPE_SYMBOL_REPORT, latency_field, report_cycles, report_start};
+        end else begin
+            window_event_word <= {TYPE_OUTPUT_DROP, 11'd0, 1'b0, drop_start};
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -696,6 +792,7 @@ module tx_window #(
 
     assign busy = !queue_empty || (half_busy != 2'b00) || write_active || stage_write_valid
                   || (obuf_enable != 4'b0000) || obuf_read_last || (stage_valid != '0)
-                  || fifo_valid || report_valid || window_event_valid;
+                  || fifo_valid || report_valid || drop_pending || window_event_valid
+                  || (in_flight != 2'd0);
 
 endmodule

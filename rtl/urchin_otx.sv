@@ -209,6 +209,8 @@ module urchin_otx #(
     logic [2:0]  sym_rolloff;
     logic        sym_epoch;
     logic        scatter_ready_for_symbol;
+    logic        obuf_ready;
+    logic        symbol_release;
     logic        discard_valid;
     logic [23:0] discard_bits;
     logic        discard_ready;
@@ -256,12 +258,14 @@ module urchin_otx #(
         .sym_rolloff              (sym_rolloff),
         .sym_epoch                (sym_epoch),
         .scatter_ready_for_symbol (scatter_ready_for_symbol),
+        .obuf_ready               (obuf_ready),
         .discard_valid            (discard_valid),
         .discard_bits             (discard_bits),
         .discard_ready            (discard_ready),
         .walker_event_valid       (walker_event_valid),
         .walker_event_word        (walker_event_word),
-        .symbol_in_progress       (symbol_in_progress)
+        .symbol_in_progress       (symbol_in_progress),
+        .symbol_release           (symbol_release)
     );
 
     clock_gate u_clock_gate_bitload (
@@ -478,6 +482,7 @@ module urchin_otx #(
     logic [11:0]      fifo_q;
     logic [31:0]      fifo_start;
     logic [7:0]       fifo_frac;
+    logic             drop_toggle;
 
     tx_window #(
         .FFT_WIDTH (FFT_WIDTH)
@@ -498,6 +503,8 @@ module urchin_otx #(
         .desc_epoch         (desc_epoch),
         .desc_symbol_cycles (desc_symbol_cycles),
         .report_enable      (report_enable),
+        .symbol_release     (symbol_release),
+        .obuf_ready         (obuf_ready),
         .obuf_enable        (obuf_enable),
         .obuf_write         (obuf_write),
         .obuf_addr          (obuf_addr),
@@ -512,6 +519,7 @@ module urchin_otx #(
         .fifo_q             (fifo_q),
         .fifo_start         (fifo_start),
         .fifo_frac          (fifo_frac),
+        .drop_toggle_async  (drop_toggle),
         .window_event_valid (window_event_valid),
         .window_event_word  (window_event_word)
     );
@@ -635,6 +643,7 @@ module urchin_otx #(
         .head_start      (head_start),
         .head_frac       (head_frac),
         .head_pop        (head_pop),
+        .drop_toggle     (drop_toggle),
         .count_gray      (count_gray),
         .count_set_req   (count_set_req),
         .count_set_value (count_set_value),

@@ -99,6 +99,19 @@ name   = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the SRAM Liberty limits address and mask pins to 0.04 ns, which no kit cell can drive, so the SDC's max transition of 1.0 ns holds them instead"
 
 # ------------------------------------------------------------------------------
+# Fault runs
+# ------------------------------------------------------------------------------
+
+# The design check allows twelve runs in design.json, so the runs that hold
+# the pacing, output path, counter load and write buffer rules are a second
+# bench of the same testbench
+[[extra_bench]]
+top      = "urchin_otx_tb"
+files    = ["tb/urchin_otx_tb.sv"]
+plusargs = ["+test=lead_max", "+test=late_head", "+test=abutting",
+            "+test=bitload_reset", "+test=count_set_core_reset", "+test=count_set_sample_reset"]
+
+# ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
@@ -115,7 +128,7 @@ reason = "output FIFO words and headers, read only behind the synchronized write
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tx_sample*count_gray", "u_tx_sample.count[31]"]
-reason = "symbol-time count into the core domain, Gray coded. A Gray code's top bit equals the binary count's, and synthesis keeps one register for both, so the top synchronizer is fed from count[31]"
+reason = "symbol-time count into the core domain, Gray coded. A Gray code's top bit equals the binary count's, and synthesis keeps one register for both, so the top synchronizer is fed from count[31]. A COUNT_SET changes several bits in one sample clock, so the core uses its decoded copy only after that copy has stepped by exactly one"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -123,9 +136,14 @@ from   = ["u_ctl_parser*count_set_req", "u_tx_sample*count_set_ack", "u_tx_sampl
 reason = "counter load and status event handshakes, four-phase request and acknowledge"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_sample*drop_toggle"]
+reason = "late drop notice to the window unit, a level that toggles once per dropped symbol, at least 768 samples apart, into a two-register synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ctl_parser*count_set_value", "u_tx_sample*out_event_word"]
-reason = "counter load value and OUTPUT_DROP word, held from request to acknowledge and taken behind the synchronized request"
+reason = "counter load value and OUTPUT_DROP word, held from request to acknowledge and taken behind the synchronized request. The load value's register has no reset, so a core reset that cuts a load leaves it held"
 
 [[crossing]]
 scheme = "reset"

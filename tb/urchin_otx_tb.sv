@@ -486,7 +486,8 @@ module urchin_otx_tb;
     // Counter copy. The counter is held at 0 by the second register of the
     // two-register reset synchronizer, which rises at the second rising edge
     // after the pin is released, so the count is 1 after the third edge. A
-    // COUNT_SET is loaded at the first edge after its payload is accepted; the
+    // COUNT_SET is loaded at the first edge after its payload is accepted, or
+    // at the first counting edge if the counter is still held then; the
     // design may take up to 8 sample clocks, and the difference (0 to 7) is
     // learned from the next tx_sym.
     initial begin
@@ -501,7 +502,7 @@ module urchin_otx_tb;
                 sample_reset_acted = 1'b1;
             end
             else begin
-                if (count_set_pending) begin
+                if (count_set_pending && sync_second) begin
                     count = count_set_value;
                     count_set_pending = 1'b0;
                     offset_known = 1'b0;
@@ -556,6 +557,9 @@ module urchin_otx_tb;
 
         // the first symbol after a COUNT_SET gives the load delay
         if (!offset_known) begin
+            if (idle && segment[63:60] != TX_END && $signed(count - segment[31:0]) > 7)
+                fail($sformatf("first symbol after COUNT_SET not sent by count %0d (start %0d)",
+                               segment[31:0] + 7, segment[31:0]));
             if (idle)
                 return;
             if (tx_valid !== 1'b1 || tx_sym !== 1'b1 || segment[63:60] != TX_CHECK)
@@ -602,6 +606,7 @@ module urchin_otx_tb;
 
     task automatic run_actions();
         logic [95:0] action;
+        int          next_word;
         forever begin
             action = act_words[act_pointer];
             if (int'(action[95:88]) != epoch || !count_reached(action[63:32]))
@@ -609,6 +614,10 @@ module urchin_otx_tb;
             act_pointer++;
             case (action[87:80])
                 ACT_CORE_RESET: begin
+                    // every control word before the reset has been taken
+                    next_word = ctl_pointer + int'(ctl_fire);
+                    if ((ctl_words[next_word][79:72] & FLAG_END) == 0 && int'(ctl_words[next_word][95:88]) <= epoch)
+                        fail($sformatf("control word %0d not taken before the core reset", next_word));
                     core_rst_n = 1'b0;
                     core_hold_cycles = int'(action[31:0]);
                     mask_after = int'(action[79:64]);
