@@ -28,7 +28,7 @@ MARGIN = 4
 SCATTER_MARGIN = 20
 LEAD_FLOOR = 1437
 SEND_FLOOR = 2093 * CYCLE + 4
-HALF_LEFT = 512
+HALF_LEFT = 640
 FIFO_AHEAD = 48
 DISCARD_LIMIT = 60
 
@@ -467,7 +467,6 @@ class Run:
         resets = list(self.resets)
         buffered = []
         held = None
-        held_walk = (0.0, 0.0)
 
         for item in self.stream:
             if isinstance(item, dict):
@@ -502,16 +501,10 @@ class Run:
                 late = exam_early - COUNT_LAG - due > DUE_LIMIT + MARGIN
                 on_time = exam_late - due < DUE_LIMIT - MARGIN
 
-                # The symbol after one held for a buffer half is not checked
-                # for being due. A walker that went idle in between forgets
-                # the hold.
-                waived = held
+                # The grant's symbol after one held for a buffer half is not
+                # checked for being due
+                waived = held if index > 0 else None
                 held = None
-                if index == 0 and waived is not None:
-                    if parse_early > held_walk[1] + MARGIN:
-                        waived = None
-                    elif parse_late + MARGIN > held_walk[0]:
-                        waived = "possible"
                 if waived == "certain":
                     late, on_time = False, True
                 elif waived == "possible" and not on_time:
@@ -570,7 +563,6 @@ class Run:
                 scatter_end = release_late + SYMBOL_WALK
                 exam_floor = release_early
                 walker_free = scatter_end
-                held_walk = (release_early + SYMBOL_WALK, scatter_end)
                 scatter_free = scatter_end
                 start_time = self.time_of(symbol.start, grant.space)
 
@@ -809,7 +801,7 @@ class Run:
                 raise ScenarioError(f"{self.name}: pilot position differs between grant and burst count")
             if previous is not None and previous.grant.space == symbol.grant.space:
                 step = signed32(symbol.start - previous.start)
-                if step < 1024 + symbol.grant.prefix - 64:
+                if step < 1024 + previous.grant.prefix - 64:
                     raise ScenarioError(f"{self.name}: start step {step} below the minimum")
             previous = symbol
 

@@ -371,9 +371,6 @@ module minislot_walker (
 
             case (state)
                 ST_IDLE: begin
-                    if (!grant_valid) begin
-                        buffer_held <= 1'b0;
-                    end
                     if (grant_valid) begin
                         profile          <= grant_profile;
                         first_ms         <= grant_first_ms;
@@ -401,8 +398,8 @@ module minislot_walker (
                         flush_left <= symbols - symbol_index;
                         state      <= ST_FLUSH;
                     end else begin
-                        // The symbol after one held for a buffer half skips
-                        // the due check, because the hold made it late
+                        // The grant's symbol after one held for a buffer half
+                        // skips the due check, because the hold made it late
                         target      <= start_count - {21'd0, lead};
                         examined    <= buffer_held;
                         buffer_held <= 1'b0;
@@ -487,6 +484,7 @@ module minislot_walker (
                 ST_NEXT: begin
                     if (last_symbol) begin
                         walker_page_busy <= 1'b0;
+                        buffer_held      <= 1'b0;
                         state            <= ST_IDLE;
                     end else begin
                         symbol_index <= symbol_index + 8'd1;

@@ -367,11 +367,11 @@ module tx_window #(
     end
 
     // Held one cycle behind read_half, which is safe because a new current
-    // symbol is never at its end, nor 512 samples from it, in its first cycle
+    // symbol is never at its end, nor 640 samples from it, in its first cycle
     always_ff @(posedge gated_clk) begin
         current_length       <= 11'd1024 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
         current_last_index   <= 11'd1023 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
-        current_ending_index <= 11'd512 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
+        current_ending_index <= 11'd384 + {1'b0, half_cp_len[read_half]} + {3'b000, current_ramp};
     end
 
     // The next symbol continues the burst when it starts at most at the end
@@ -477,10 +477,11 @@ module tx_window #(
     // Room for released symbols
     // ------------------------------------------------------------------------
 
-    // A symbol takes a half when it leaves the IFFT, 1,053 cycles after
-    // its release. A half with at most 512 samples left to read is free by
-    // then, because its first sample has left the FIFO head and the rest
-    // drains at the sample rate.
+    // A symbol takes a half when it leaves the IFFT, 1,053 cycles (719
+    // samples) after its release. A half with at most 640 samples left to
+    // read is free by then, because its first sample has left the FIFO head
+    // and the rest drains at the sample rate. A smaller figure would hold
+    // symbols inside the lead window after ranging steps between grants.
     logic [1:0] in_flight;
     logic       half_ending;
     logic [1:0] halves_free;
