@@ -200,3 +200,32 @@ is the top-level testbench run ``+test=NAME``.
      - The encoder's and the MAC's streams are reset with core_rst_n and
        restart at a boundary (specification 4.3, integration notes).
      - bench:core_reset
+   * - S7
+     - After the freeze, seven cases at the ports: a symbol whose
+       output-buffer half is still held (lead 2,047, or a COUNT_SET that
+       moves the counter back) is lost without report; a symbol dropped
+       late at the FIFO head makes every later symbol of its burst late; a
+       symbol sent whole before an abutting late one is reported as an
+       underrun; a core reset loses bit-loading words taken while the
+       walker adds up a waiting grant's loadings; a COUNT_SET's mixed Gray
+       value releases a symbol 800 samples early or drops it as due; a core
+       reset while a COUNT_SET crosses loads the counter with 0; a COUNT_SET
+       sent during a sample reset is taken and lost.
+     - high
+     - The walker releases a symbol only while an output-buffer half will be
+       free when it leaves the IFFT, a symbol dropped as late is given up at
+       once, an abutting successor starts a new burst (specification 2.8);
+       parser writes go before the walker's pass reads (specification 3);
+       the crossed count is used only after a step of one, the load value
+       keeps through a core reset, and a COUNT_SET waits while the sample
+       domain is in reset (specification 4.2, interface 3). A review of the
+       change by a reader with only the requirements and the documents found
+       that a hold from 512 samples left acts inside the lead window after
+       two ranging steps between grants, so the figure is 640 samples.
+     - bench:lead_max, bench:late_head, bench:abutting, bench:bitload_reset,
+       bench:count_set_core_reset, bench:count_set_sample_reset (the second
+       bench of the sign-off configuration) and make count_crossing, each
+       failing on the RTL of commit b16f6a5 and passing on commit 3c2a4bb
+       (runs/v18_fault_repair.rst). The review's case of single-symbol
+       grants in one burst has no bench run, because the reference model
+       requires a grant's pilot order to match the burst's.

@@ -201,13 +201,11 @@ The chip therefore needs no timing relation between a reset pin and either
 clock. The constraints bound each reset to one core period from its pin and
 leave it without a removal check.
 
-While a domain is in reset its ready and valid outputs are low (cb_ready,
-ctl_ready and sts_valid for the core domain, every tx pin for the sample
-domain). After a reset pin is released they go high no earlier than the second
-rising edge of their clock. The encoder's coded-bit stream and the MAC's
-control stream must be reset together with core_rst_n. A sample_rst_n pulse
-alone restarts the symbol-time counter at 0 and flushes every queued grant, so
-the MAC must send its grants again against the restarted count.
+The ports during and after a reset are given in section 1 of the interface,
+and what a reset of one domain alone does in section 4.3 of the
+specification. The chip must therefore reset the encoder's coded-bit stream
+and the MAC's control stream together with core_rst_n, and the MAC must send
+its grants again after a sample_rst_n pulse alone.
 
 9 Scan and test_mode
 ====================

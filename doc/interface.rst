@@ -40,8 +40,8 @@ scan_out           out  9                   scan chain outputs
 =================  ===  =====  ===========  =========================================================
 
 Between bursts tx_valid, tx_sym, tx_i, tx_q and tx_frac are zero. tx_frac
-holds the burst's value for every sample of the burst. scan_en and test_mode
-are 0 in functional operation.
+holds the fraction of the symbol whose first prefix sample was sent last.
+scan_en and test_mode are 0 in functional operation.
 
 While a domain is in reset its ready and valid outputs are low: cb_ready,
 ctl_ready and sts_valid for the core domain, and every tx port for the sample
@@ -109,16 +109,26 @@ Address  Name        Bits  Reset    Function
 0x4      COUNT_SET   32    n/a      loads the symbol-time counter; reads as 0
 0x5      CONTROL     1     0        [0] send a SYMBOL_REPORT for every symbol
 0x6      STATE       6     n/a      read only: [0] active page, [1] shadow page still in use,
-                                    [4:2] grants queued, [5] a symbol is in progress
+                                    [4:2] grants queued, [5] the walker is passing a symbol's
+                                    bins to the scatter
 =======  ==========  ====  =======  ===========================================================
 
-A CP_LEN value below 48 acts as 48 and above 512 as 512. CP_LEN, ROLLOFF,
-RANGING and the active page are latched with each grant when its last word is
-accepted, so a write applies to grants parsed after it, never to one queued or
-in flight. LEAD and CONTROL apply from the next symbol that the walker
-examines. A COUNT_SET value reaches the counter within 8 sample clocks and the
-counter then counts on from it; while one is under way, the header of a
-further WRITE_REG to COUNT_SET waits (ctl_ready low).
+Addresses 7 to 15 ignore writes and read as 0. A CP_LEN value below 48 acts
+as 48 and above 512 as 512, and READ_REG returns the value written, cut to
+the register's width. CP_LEN,
+ROLLOFF, RANGING and the active page are latched with each grant when its
+last word is accepted, so a write applies to grants parsed after it, never to
+one queued or in flight. LEAD applies from the next symbol that the walker
+examines, and a symbol that already waits for its count keeps its release
+count. CONTROL applies to every symbol whose first prefix sample is written
+into the output FIFO after it.
+
+A COUNT_SET value reaches the counter within 8 sample clocks and the counter
+then counts on from it. The header of a WRITE_REG to COUNT_SET waits
+(ctl_ready low) while an earlier one is under way and while the sample domain
+is in reset. A COUNT_SET taken within 8 sample clocks before a reset may be
+lost or may land after the reset. When it is lost, the counter keeps its
+count in a core reset and restarts at 0 in a sample reset.
 
 4 Status words
 ==============
@@ -134,23 +144,46 @@ Type  Word           Fields
 0x1   RESET_DONE     [1] the core domain was reset, [0] the sample domain was reset
 0x2   READ_DATA      [27:24] register address, [23:0] value
 0x3   LATE_START     [23:16] symbol index in its grant, [15:0] start count [15:0]
-0x4   OUTPUT_DROP    [16] 1 for a FIFO underrun, 0 for a late first sample,
-                     [15:0] start count [15:0]
+0x4   OUTPUT_DROP    [16] 1 for a FIFO underrun, 0 for a late first sample or a
+                     symbol with no free buffer half, [15:0] start count [15:0]
 0x5   CB_UNDERRUN    [25:16] bin at which bits ran out, [15:0] start count [15:0]
 0x6   BAD_PACKET     [27:24] opcode, [23:0] header [23:0]
 0x7   PAGE_FREE      [0] the page that no queued or in-flight grant uses any longer
-0x8   FLUSH          [15:0] symbols of queued grants flushed after a sample-domain reset
+0x8   FLUSH          [15:0] symbols not yet released, of the walker's grant and the queued
+                     grants, flushed after a sample-domain reset (saturates at 65,535)
 0x9   SYMBOL_REPORT  [27:16] latency in core cycles, [15:4] symbol cycles, [3:0] start count [3:0]
-0xF   LOST           [15:0] events dropped while the queue was full
+0xF   LOST           [15:0] events dropped while the queue was full (saturates at 65,535)
 ====  =============  ========================================================================
 
 RESET_DONE with bit 1 is the first word after a core reset. RESET_DONE with
 bit 0 follows a sample-domain reset once the core has flushed, and FLUSH
-follows it when symbols were flushed. The SYMBOL_REPORT latency runs from the
+follows it when symbols were flushed. A sample reset that ends before the core
+reset ends is covered by RESET_DONE with bit 1 alone. A sample reset that
+reaches the walker before it starts to report the previous one shares that
+word and its FLUSH, and one that starts later gets its own. The SYMBOL_REPORT latency runs from the
 cycle in which the scatter starts the symbol's first bin to the cycle in which
 its first prefix sample is written into the output FIFO; its symbol cycles
 run from the symbol's first to its last bin into the pre-equalizer, inclusive.
 Both saturate at 4,095.
+
+The delay from each event to its word entering the queue is given below in
+core cycles.
+
+======================================  ==========================================================
+Word                                    Enters the queue
+======================================  ==========================================================
+READ_DATA, BAD_PACKET                   2 cycles after the header is taken
+LATE_START, CB_UNDERRUN, PAGE_FREE      2 cycles after the walker's decision, the bin that lacks
+                                        bits, or the page becoming unused
+SYMBOL_REPORT                           3 cycles after the first prefix sample's FIFO write
+OUTPUT_DROP from the sample domain      within 4 cycles of its sample clock edge, and within 16
+                                        when it follows another
+OUTPUT_DROP for no free buffer half     within 3 cycles of the symbol leaving the IFFT
+RESET_DONE with bit 1                   on the third edge after core_rst_n rises
+RESET_DONE with bit 0                   once the walker has flushed, at least 8 cycles after
+                                        sample_rst_n rises and after any walk in progress
+FLUSH                                   1 cycle after its RESET_DONE
+======================================  ==========================================================
 
 5 Outcomes where requests meet
 ==============================
@@ -170,17 +203,24 @@ BITLOAD_WRITE against reads             Writes go to the shadow page only. While
                                         still uses the shadow page, the header waits (ctl_ready low) until
                                         PAGE_FREE for it has been queued.
 PAGE_SWAP                               Acts in stream order: grants parsed before it use the old page, after
-                                        it the new page. PAGE_FREE follows once the old page is unused.
+                                        it the new page. PAGE_FREE follows once the old page is unused and
+                                        names the shadow page. A second PAGE_SWAP before PAGE_FREE enters
+                                        the status queue makes it name the new shadow page.
 Grant already due                       Each symbol of the grant found due (section 2.8 of the specification)
                                         is dropped, reported by LATE_START, and its coded bits discarded;
                                         the grant's later symbols are sent if on time.
-Grant queue full                        The queue holds 4 grants. A GRANT header waits (ctl_ready low).
+Grant queue full                        The queue holds 4 grants besides the one in the walker. A GRANT
+                                        header waits (ctl_ready low).
 Encoder underrun                        The rest of the symbol is zero, CB_UNDERRUN is reported and the
                                         missing bits are discarded before the next symbol.
-FIFO full                               The window unit waits; nothing is lost.
+FIFO full                               The window unit waits and nothing is lost. The walker holds a release
+                                        until an output-buffer half will be free (section 2.8 of the
+                                        specification).
 FIFO empty in a symbol                  The symbol is dropped to the next first sample; OUTPUT_DROP with
                                         bit 16 set.
-First sample late at the FIFO head      The symbol is dropped to the next first sample; OUTPUT_DROP.
+First sample late at the FIFO head      The symbol is dropped to the next first sample and its rest is
+                                        discarded at once; OUTPUT_DROP. The next symbol is judged at its own
+                                        first sample.
 Core reset alone                        Section 4.3 of the specification. The encoder and MAC streams are
                                         reset with it and restart at a boundary.
 Sample reset alone                      Section 4.3 of the specification: counter to 0, queued grants and

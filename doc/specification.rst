@@ -191,8 +191,7 @@ with w(i) = up(i) for i < N\ :sub:`rp`, 1,024 for
 N\ :sub:`rp` <= i < 1,024 + N\ :sub:`cp`, and 1,024 - up(i - 1,024 - N\ :sub:`cp`)
 for the last N\ :sub:`rp` samples. The ramp is
 up(k) = T[(2k + 1) x 128 / N\ :sub:`rp`], from the 256-entry table
-T[j] = round(512 (1 - cos(pi j / 256))), of which only the odd entries are
-used. N\ :sub:`rp` is 0, 16, 32, 64 or 128 and at most N\ :sub:`cp`.
+T[j] = round(512 (1 - cos(pi j / 256))). N\ :sub:`rp` is 0, 16, 32, 64 or 128 and at most N\ :sub:`cp`.
 
 The output at time t is the sum over the symbols that cover t, each term
 truncated on its own:
@@ -204,7 +203,7 @@ of symbol n overlaps the first N\ :sub:`rp` samples of symbol n + 1. The same
 rule places the overlap for any start difference, so a ranging change between
 two adjacent bursts moves the overlap rather than breaking it. The start of a
 symbol must follow the previous symbol's start by at least 1,024 +
-N\ :sub:`cp` - 64 samples, which allows a ranging step of up to 64 samples
+N\ :sub:`cp` - 64 samples, with the previous symbol's N\ :sub:`cp`, which allows a ranging step of up to 64 samples
 earlier. A symbol whose predecessor's last sample ends before its own start
 begins a new burst after a gap.
 
@@ -220,12 +219,37 @@ and bit-loading page are latched with the grant when it is parsed, so a
 register write applies to grants parsed after it.
 
 The symbol-time counter is crossed into the core domain as a Gray-coded
-count. The walker releases a symbol in the first cycle in which it is free
-and the core's copy of the count c satisfies (c - (S - lead)) >= 0, taken as
-a 32-bit signed difference. Every comparison of counts is such a difference,
-so a start count just past the counter's wrap is handled. A symbol for which
-that difference is above 8 samples when the walker first examines it is
-already due: it is dropped and reported, and its coded bits are discarded.
+count. The walker releases a symbol in the first cycle in which it is free,
+the core's copy of the count c satisfies (c - (S - lead)) >= 0, taken as a
+32-bit signed difference, and an output-buffer half will be free for the
+symbol when it leaves the IFFT. Every comparison of counts is such a
+difference, so a start count just past the counter's wrap is handled. A
+symbol for which that difference is above 8 samples when the walker first
+examines it is already due: it is dropped and reported, and its coded bits
+are discarded. After a grant's first drop the walker reads the grant's
+loadings to count those bits, so it examines the next symbol M + 9 cycles
+later for a grant of M minislots (129 cycles at 120), plus one cycle for each
+parser write to the bit-loading memory in that time. Each later drop of the
+grant takes 5 cycles.
+
+A half counts as free when no symbol holds it, or when the symbol read from
+it has at most 640 samples left to read. A symbol leaves the IFFT 1,053
+cycles (719 samples) after its release, and by then those 640 samples have
+reached the FIFO at the sample rate, with 79 samples to spare. Symbol n
+takes the half of symbol n - 2, which reaches that point
+
+    1,696 + N\ :sub:`cp`\ (n - 1) - N\ :sub:`rp`\ (n - 2) - 64 k - lead
+
+samples before the release count of symbol n, where k is the number of
+64-sample ranging steps to an earlier start between the two. That is 264
+samples at the reset values and at least 32 anywhere in the lead window, so
+the hold acts only at a larger lead or after a COUNT_SET that moves the
+counter back. The next symbol of the same grant after one that the walker
+held for a half skips the due check, because the hold, not the grant's
+notice, made it late. It still waits for its count and for a half. A symbol
+whose half has not yet been read completely or given up when it leaves the
+IFFT, which only a COUNT_SET that moves the counter back can cause, is
+dropped and reported.
 
 The start count and the fractional ranging offset travel with the symbol's
 first sample through the output FIFO. The sample domain holds that sample at
@@ -233,7 +257,11 @@ the FIFO head while (S - counter) is positive, sends it in the cycle in which
 the counter equals S, and then sends one sample per sample clock. A symbol
 whose first sample reaches the head with (S - counter) negative, or whose
 samples run out before its last sample is sent (FIFO underrun), is dropped up
-to the next symbol's first sample and reported.
+to the next symbol's first sample and reported. The rest of a symbol dropped
+as late is discarded at once, so the next symbol is judged at its own first
+sample, and the next symbol's overlap is summed only with what was sent. A
+symbol whose successor starts right after its last sample is not continued by
+it, so a late successor is dropped without an underrun of the symbol before.
 
 2.9 Latency and the lead window
 -------------------------------
@@ -329,7 +357,11 @@ addr1 low).
 
 A coefficient memory is read every other cycle during a symbol, so a
 configuration write waits at most one cycle. The bit-loading memory is read
-once per minislot. A delay line writes at its pointer and reads at the
+once per minislot during a walk. While a grant waits for its release, the
+walker also reads its loadings once per cycle to add up its coded bits.
+Parser writes go before those reads and after the walk's, so a payload word
+of either memory is written within 4 cycles of being taken, and a PAGE_SWAP
+header waits at most 4 cycles behind the last BITLOAD_WRITE word. A delay line writes at its pointer and reads at the
 pointer plus one, so it never reads and writes one address in the same cycle.
 The half of the output buffer being written is never a half being read.
 
@@ -397,8 +429,11 @@ Crossing                            Scheme
 ==================================  =======================================================
 Output FIFO pointers                Gray pointers, two-register synchronizers
 Output FIFO words and headers       qualified by the synchronized write pointer
-Symbol-time count to core           Gray-coded count, two-register synchronizer
-Counter load                        request and acknowledge, value held until acknowledged
+Symbol-time count to core           Gray-coded count, two-register synchronizer, used only
+                                    after it has stepped by exactly one
+Counter load                        request and acknowledge, value held until acknowledged,
+                                    also through a core reset
+Late drop notice                    toggle, two-register synchronizer
 Status events to core               request and acknowledge, event held until acknowledged
 Reset copies                        each reset synchronized into the other domain
 ==================================  =======================================================
@@ -412,8 +447,9 @@ released synchronously, and each is also synchronized into the other domain.
 No port accepts a transfer while the logic behind it is in reset.
 
 A reset of the core domain alone clears every unit, the grant queue, the
-registers (to their reset values) and the status queue. The coefficient and
-bit-loading memories keep their contents. The sample domain sees the reset
+registers (to their reset values) and the status queue, and page 0 is active
+after it. The coefficient and bit-loading memories keep their contents, and
+every payload word taken 4 or more cycles before the reset is written. The sample domain sees the reset
 copy, clears the FIFO read side, ends any burst in progress (tx_valid falls and
 tx_i and tx_q go to zero) and keeps its counter. The encoder's coded-bit stream
 and the MAC's control stream must be reset with core_rst_n, and both restart
@@ -424,7 +460,9 @@ side and ends any burst in progress. The core domain sees the reset copy and
 flushes the FIFO write side, the symbols in flight and every queued grant, and
 discards the flushed symbols' coded bits. It starts no symbol until the
 restarted count has crossed into the core domain, and reports the reset in
-status.
+status. A grant whose last word is taken 6 or more cycles before RESET_DONE
+with bit 0 enters the status queue is flushed too, and one taken later is
+kept for the restarted count.
 
 4.4 Modes
 ---------
@@ -548,7 +586,10 @@ frozen outline with the scan twins counted.
 
 A change to the base RTL after the freeze is made in rtl/ itself, with its
 written reason from a report, a review or a failing test, and a review of
-its own in the design review table. It stays bit-exact with the reference
+its own in the design review table. The repair of seven faults in symbol
+pacing, the output path, the counter load and the write buffers (design
+review S7) is such a change, in commits ca316e3 and 3c2a4bb, on the same
+outline. It stays bit-exact with the reference
 model and keeps the throughput and the latency bound. Only the rounding
 change of section 8 is a patch, applied by make to a copy of the RTL, with
 its own sign-off configuration.
