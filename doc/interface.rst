@@ -160,7 +160,9 @@ bit 0 follows a sample-domain reset once the core has flushed, and FLUSH
 follows it when symbols were flushed. A sample reset that ends before the core
 reset ends is covered by RESET_DONE with bit 1 alone. A sample reset that
 reaches the walker before it starts to report the previous one shares that
-word and its FLUSH, and one that starts later gets its own. The SYMBOL_REPORT latency runs from the
+word and its FLUSH, and one that starts later gets its own. One that reaches
+the walker in the cycle in which it queues a RESET_DONE that a FLUSH follows
+is not reported and flushes nothing, which is an open fault. The SYMBOL_REPORT latency runs from the
 cycle in which the scatter starts the symbol's first bin to the cycle in which
 its first prefix sample is written into the output FIFO; its symbol cycles
 run from the symbol's first to its last bin into the pre-equalizer, inclusive.
@@ -196,9 +198,9 @@ Case                                    Outcome
 ======================================  =====================================================================
 Register write during a symbol          CP_LEN, ROLLOFF, RANGING: no effect on queued or in-flight grants.
                                         LEAD: applies to the next symbol examined.
-COEF_WRITE against a symbol in          Each bin's write lands within 2 cycles of its word. A symbol whose
-progress                                pre-equalizer passes that bin in that window uses the old or the new
-                                        value (order free); later reads use the new value.
+COEF_WRITE against a symbol in          Each bin's write lands within 4 cycles of its word being taken. A
+progress                                symbol whose pre-equalizer passes that bin in that window uses the old
+                                        or the new value (order free); later reads use the new value.
 BITLOAD_WRITE against reads             Writes go to the shadow page only. While a queued or in-flight grant
                                         still uses the shadow page, the header waits (ctl_ready low) until
                                         PAGE_FREE for it has been queued.
