@@ -92,14 +92,10 @@ if {$first_pass} {
     # most port buffers beside their loads, up to 600 um inland, and the port
     # net of ctl_data[21] took a detour of 505 fF there, while scan_in[6] lost
     # its buffer in scan stitching (run V4). A port whose only load is no
-    # buffer, or whose load sees more than 0.9 ns of slew at ss, or stands
-    # more than 200 um from the pin, gets a buffer at its pin. The distance
-    # counts because the first pass's reroute can still lengthen a long port
-    # net: ctl_valid read 0.61 ns here and 1.37 ns after it, 0.76 ns short of
-    # setup (run V18). The buffer before it stays.
-    set port_buffer   sky130_fd_sc_hd__buf_8
-    set port_count    0
-    set port_distance 200.0
+    # buffer, or whose load sees more than 0.9 ns of slew at ss, gets a buffer
+    # at its pin. The buffer before it stays.
+    set port_buffer sky130_fd_sc_hd__buf_8
+    set port_count  0
     set core [$block getCoreArea]
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -110,21 +106,16 @@ if {$first_pass} {
         set first [lindex $loads 0]
         set cell  [lindex [get_lib_cells -quiet */[[[$first getInst] getMaster] getName]] 0]
         set slew  [get_property [get_pins [$first getName /]] slew_max]
-        set box   [$bterm getBBox]
-        set place [[$first getInst] getLocation]
-        set distance [expr {(abs([lindex $place 0] - [$box xMin]) + abs([lindex $place 1] - [$box yMin]))
-                            / double([$block getDefUnits])}]
-        if {[llength $loads] == 1 && $cell ne "" && [get_property $cell is_buffer] && $slew <= 0.9
-                && $distance <= $port_distance} {
+        if {[llength $loads] == 1 && $cell ne "" && [get_property $cell is_buffer] && $slew <= 0.9} {
             continue
         }
+        set box [$bterm getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
         set dbu [$block getDefUnits]
         insert_buffer -load_pins [lmap iterm $loads {$iterm getName /}] -buffer_cell $port_buffer \
             -buffer_name port_buffer -net_name port_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        puts [format "Port %s: buffer at its pin, %d loads, %.2f ns of slew and %.0f um before" \
-            [$bterm getName] [llength $loads] $slew $distance]
+        puts [format "Port %s: buffer at its pin, %d loads, %.2f ns of slew before" [$bterm getName] [llength $loads] $slew]
         incr port_count
     }
     puts "Port buffers added: $port_count"
