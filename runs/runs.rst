@@ -808,3 +808,43 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 141
      - 65,748
      - v16_clean_build.rst
+   * - F1
+     - 3c2a4bb
+     - the six fault runs and make count_crossing against the RTL of b16f6a5 (each fails for its fault) and of 3c2a4bb (all pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - v18_fault_repair.rst
+   * - F2
+     - ca316e3
+     - review of the change from the requirements and the documents: the hold from 512 samples left acts inside the lead window after two ranging steps; 640 in 3c2a4bb
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - v18_fault_repair.rst
+   * - V18
+     - 3c2a4bb
+     - make signoff from an empty build folder at twelve threads, the first layout of the repaired RTL: base FAIL on setup (ctl_valid) and the clock pin slew (266.7 ps at tt), both then listed; rounding revision made on it
+     - -0.691 (sign-off)
+     - -0.825
+     - +0.051 (sign-off)
+     - 357
+     - 121
+     - 66,294
+     - v18_fault_repair.rst
+   * - X25
+     - 02b2e28
+     - the first route repair pass with a 200 um port rule on V18's detailed route, its route and extraction at three threads: 40 ports buffered at their pins, ctl_data[31] to ctl_ready -1.205 ns; rule reverted in 3030020
+     - -1.205 (repair extraction)
+     - n/a
+     - n/a
+     - 357
+     - n/a
+     - n/a
+     - v18_fault_repair.rst
