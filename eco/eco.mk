@@ -13,7 +13,7 @@ ECO_SIGNOFF := signoff run signoff/urchin_otx_eco.toml -j 3
 ECO_SPEF   := $(foreach corner,$(CORNERS),$(ECO)/final_$(corner).spef)
 ECO_VIEWS  := $(call HANDOFF,$(ECO))
 
-.PHONY: eco_rtl eco_test eco_synth eco_route eco eco_finish eco_views eco_gds eco_checks eco_signoff
+.PHONY: eco_rtl eco_test eco_synth eco_route eco_size eco eco_finish eco_views eco_gds eco_checks eco_signoff
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -109,6 +109,22 @@ $(ECO)/9_detail_route.odb: $(ECO)/route.stamp
 
 eco_route: $(ECO)/9_detail_route.odb
 
+# Drive sizes of the revision's cells on the parasitics of its route, then
+# a route of the nets that sizing changed
+$(ECO)/size.stamp: $(ECO)/9_detail_route.odb FORCE
+	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $(ECO)/9_detail_route.odb \
+	    flow/route_extract.tcl eco/eco_size.tcl flow/drive_size.tcl flow/net_names.tcl flow/route_eco.tcl $(ROUTE)
+
+$(ECO)/10_eco_size.odb: $(ECO)/size.stamp $(ECO_RUN)/.linked
+	@mkdir -p $(ECO_LOGS)
+	cd $(ECO_RUN) && EXTRACT_FROM=9_detail_route EXTRACT_TO=10_eco_extract $(TIME) -o $(CURDIR)/$(ECO_LOGS)/10_eco_extract.time \
+	    openroad -no_splash -exit -threads 4 -log $(CURDIR)/$(ECO_LOGS)/10_eco_extract.log flow/route_extract.tcl > /dev/null
+	cd $(ECO_RUN) && $(TIME) -o $(CURDIR)/$(ECO_LOGS)/10_eco_size.time \
+	    openroad -no_splash -exit -threads 4 -log $(CURDIR)/$(ECO_LOGS)/10_eco_size.log $(CURDIR)/eco/eco_size.tcl > /dev/null
+	$(call route_eco,$(ECO),10_eco_size,4)
+
+eco_size: $(ECO)/10_eco_size.odb
+
 # The base's finish, view and GDS scripts run unchanged in a folder whose
 # build/flow is build/eco, so that they read and write the revision's files
 $(ECO_RUN)/.linked:
@@ -118,11 +134,11 @@ $(ECO_RUN)/.linked:
 	ln -sfn $(CURDIR)/$(ECO) $(ECO_RUN)/build/flow
 	touch $@
 
-$(ECO)/finish.stamp: $(ECO)/9_detail_route.odb FORCE
+$(ECO)/finish.stamp: $(ECO)/10_eco_size.odb FORCE
 	@$(STAMP) $@ "" $< flow/finish.tcl flow/net_names.tcl $(ROUTE)
 
-# The revision's own route is finished as it is, without the base's repair
-$(ECO)/final.odb: export ROUTED_DB = build/flow/9_detail_route.odb
+# The revision's sized route is finished as it is, without the base's repair
+$(ECO)/final.odb: export ROUTED_DB = build/flow/10_eco_size.odb
 $(ECO)/final.odb: $(ECO)/finish.stamp $(ECO_RUN)/.linked
 	cd $(ECO_RUN) && $(TIME) -o $(CURDIR)/$(ECO_LOGS)/finish.time openroad -no_splash -exit \
 	    -threads 4 -log $(CURDIR)/$(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null

@@ -19,8 +19,9 @@ repair_design
 # Legal placement
 # ----------------------------------------------------------------------------
 
-# The capture registers were fixed through global placement, and repair
-# has widened some of them since. They are legalized with the rest.
+# The capture registers and input port buffers were fixed through global
+# placement, and repair has widened some of them since. They are legalized
+# with the rest.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED

@@ -73,9 +73,46 @@ foreach macro [$block getInsts] {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+
+# Each input port's buffer goes to its pin and stays there, so the port net
+# is a few microns long and timing-driven placement pulls the loads toward
+# the pin. Left free, the first placement took the control buffers 480 um
+# inland to the parser's logic, the router detoured the port net of ctl_valid
+# to 0.322 pF behind the external buf_4, and setup missed by 0.691 ns (run
+# V18). A buffer added at the pin after routing drove that same wire and
+# made it worse (run X25).
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match *buf* [[$buffer getMaster] getName]] || $buffer in $captures} {
+        continue
+    }
+    set box    [$bterm getBBox]
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    lappend port_buffers $buffer
+}
+puts "Input port buffers at their pins: [llength $port_buffers]"
+
 detailed_placement
-foreach flop $captures {
-    $flop setPlacementStatus FIRM
+foreach inst [concat $captures $port_buffers] {
+    $inst setPlacementStatus FIRM
 }
 
 # ----------------------------------------------------------------------------

@@ -271,13 +271,17 @@ if {$first_pass} {
     # Sizing left the end of the IFFT twiddle sums' ripple carry 0.23 ns short
     # in run V5, while those registers' own outputs had 0.32 ns to spare and
     # their inputs held with 0.22 ns at ff. A register still under the margin
-    # is clocked later when both sides have room: its clock pins get a buffer
-    # of their own under their leaf, one more at a time, until the registers
-    # meet the margin or a side runs out of room. Hold on the scan inputs is
-    # left to the hold repair below. A clkbuf_2 with one flop as its load gave
-    # only 0.06 ns at ss, so the step is the weaker clkbuf_1 of the tree's pads.
+    # is clocked later when both sides have room: its clock pin gets a buffer
+    # of its own under its leaf, one more at a time, until the register meets
+    # the margin or a side runs out of room. Hold on the scan inputs is left
+    # to the hold repair below. A clkbuf_2 with one flop as its load gave only
+    # 0.06 ns at ss, so the step is the weaker clkbuf_1 of the tree's pads.
     # Each step is allowed for with 0.35 ns at ss and 0.10 ns at ff, and hold
     # repair mends what the steps take beyond that.
+    #
+    # A clkbuf_1 drives one register only. In run V18 one drove two registers
+    # 76 um apart, and their clock pins read 267 ps of slew at tt against the
+    # limit of 150 ps.
     set late_buffer    sky130_fd_sc_hd__clkbuf_1
     set late_rounds    4
     set late_delay_max 0.35
@@ -310,12 +314,11 @@ if {$first_pass} {
         if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match *dlclkp* [[$inst getMaster] getName]]} {
             continue
         }
-        dict lappend late_groups [[$clock getNet] getName] [$inst getName]
+        dict set late_groups [$inst getName] [list [$inst getName]]
     }
 
     set late_count 0
-    dict for {leaf names} $late_groups {
-        set names [lsort -unique $names]
+    dict for {register names} $late_groups {
         for {set round 1} {$round <= $late_rounds} {incr round} {
             set setup   [worst_slack [find_timing_paths -to [data_pins $names ""] -path_delay max]]
             set hold    [worst_slack [find_timing_paths -to [data_pins $names " && name!=SCD && name!=SCE"] -path_delay min]]
@@ -337,8 +340,8 @@ if {$first_pass} {
                 -net_name clknet_late -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
             incr late_count
         }
-        puts [format "Late clock under %s: %d registers, setup %.3f ns, outputs %.3f ns, hold %.3f ns" \
-            $leaf [llength $names] $setup $outputs $hold]
+        puts [format "Late clock for %s: %d buffers, setup %.3f ns, outputs %.3f ns, hold %.3f ns" \
+            $register [expr {$round - 1}] $setup $outputs $hold]
     }
     puts "Late clock buffers: $late_count"
 }
@@ -371,6 +374,42 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement {500 100}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# A resized cell that the legalizer took more than 20 um away goes back to
+# its old size and place, and the new cells around it make room. In run V18
+# a register of the 64-word line, one size up, moved 430 um to a free row,
+# and its clock leaf read 236 ps of slew at tt against the limit of 150 ps.
+set drift_limit [expr {20 * [$block getDefUnits]}]
+set returned 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        continue
+    }
+    lassign [dict get $start $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    if {$master eq [[$inst getMaster] getName] || abs($new_x - $x) + abs($new_y - $y) <= $drift_limit} {
+        continue
+    }
+    replace_cell [get_cells [$inst getName]] $master
+    $inst setLocation $x $y
+    incr returned
+}
+puts "Resized cells returned: $returned"
+set returned_line [figures "Returned"]
+if {$returned > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {500 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # A leaf copy that the legalizer took far from its buffer would load the
@@ -452,7 +491,7 @@ close $file
 close [open build/flow/${stage}_cleared.txt w]
 
 set file [open build/flow/reports/$stage.txt w]
-foreach line [list $before $repaired \
+foreach line [list $before $repaired $returned_line \
         [format "%-14s %d" "Changed cells" $changed_cells] \
         [format "%-14s %d" "Routed again" [llength $touched]]] {
     puts $file $line

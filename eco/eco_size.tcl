@@ -1,0 +1,174 @@
+# ============================================================================
+# eco_size.tcl    Rounding revision: drive sizes on its routed parasitics
+# ============================================================================
+
+# The placement estimate of eco.tcl sees the new nets as straight lines. In
+# run V18 the router took some of them round the full rows by the output
+# registers (eco_net_125: 721 um of wire for 43 um between its pins), and an
+# xor2_1 drove 140.8 fF at 4.35 ns of slew, so the revision missed setup by
+# 5.019 ns. Here the new cells, and the base cells that drive their nets,
+# go one size up wherever the extracted route puts a pin over its limit.
+read_db build/flow/10_eco_extract.odb
+source flow/timing_corners.tcl
+read_spef -corner ss_100C_1v60 build/flow/10_eco_extract_ss_100C_1v60.spef
+read_spef -corner ff_n40C_1v95 build/flow/10_eco_extract_ff_n40C_1v95.spef
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Signals stay on met1 to met4, and met5 carries only the grid
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# ----------------------------------------------------------------------------
+# Cells of the revision
+# ----------------------------------------------------------------------------
+
+# New cells carry the patch's eco_ prefix. Their nets' drivers in the base
+# may be sized too, and no clock cell changes.
+set names [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_pre_eq/eco_* [$inst getName]]} {
+        continue
+    }
+    dict set names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set names [[$driver getInst] getName] 1
+        }
+    }
+}
+set only [lmap name [dict keys $names] {get_full_name [get_cells $name]}]
+puts "ECO sizing: [llength $only] cells of the revision and their drivers"
+
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Sizing
+# ----------------------------------------------------------------------------
+
+# Every net keeps its extracted parasitics until a new route replaces it
+global_route -start_incremental
+
+proc worst {label} {
+    puts [format "%-10s setup %8.3f ns  slew %5d  capacitance %4d" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+worst "Routed"
+
+# Sizing aims 0.1 ns under the SDC's slew limit, as the base's repair does
+source flow/drive_size.tcl
+set_max_transition 0.9 [current_design]
+set resized [size_drivers ss_100C_1v60 4 $only]
+set_max_transition 1.0 [current_design]
+worst "Sized"
+
+# ----------------------------------------------------------------------------
+# Placement of the resized cells
+# ----------------------------------------------------------------------------
+
+proc changed {inst} {
+    return [expr {[dict get $::start [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# Fill goes within 20 um of the resized cells. Taken out only in their own
+# rows, it left 14 of them no room within 200 um.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[changed $inst]} {
+        lappend boxes [$inst getBBox]
+    }
+}
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match FILL_* [$inst getName]]} {
+        continue
+    }
+    set fill [$inst getBBox]
+    foreach box $boxes {
+        if {[$fill xMax] > [$box xMin] - 20 * $dbu && [$fill xMin] < [$box xMax] + 20 * $dbu
+                && [$fill yMax] > [$box yMin] - 20 * $dbu && [$fill yMin] < [$box yMax] + 20 * $dbu} {
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+# A tie cell beside some cells breaks npc.2, so it keeps one site either
+# side while the legalizer runs. Fill may abut it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {200 40}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+filler_placement -prefix FILL_ {
+    sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+set touched {}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] || ![changed $inst]} {
+        continue
+    }
+    lassign [dict get $start $name] master x y
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+        incr moved
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion
+
+puts [format "ECO sizing: %d cells resized, %d moved, %d fill cells taken out, %d nets routed again" \
+    $resized $moved $removed [llength $touched]]
+
+set file [open build/flow/eco_sizing.txt w]
+puts $file [format "%-24s %6d" "Cells resized" $resized]
+puts $file [format "%-24s %6d" "Cells moved" $moved]
+puts $file [format "%-24s %6d" "Nets rerouted" [llength $touched]]
+close $file
+
+# The nets are routed in a session of their own (flow/route_eco.tcl)
+write_db build/flow/10_eco_size_placed.odb
+set file [open build/flow/10_eco_size_touched.txt w]
+puts $file [join [lmap net $touched {$net getName}] \n]
+close $file
+close [open build/flow/10_eco_size_cleared.txt w]
