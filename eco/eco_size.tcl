@@ -67,9 +67,24 @@ worst "Routed"
 # Sizing aims 0.1 ns under the SDC's slew limit, as the base's repair does
 source flow/drive_size.tcl
 set_max_transition 0.9 [current_design]
-set resized [size_drivers ss_100C_1v60 4 $only]
+size_drivers ss_100C_1v60 4 $only
 set_max_transition 1.0 [current_design]
 worst "Sized"
+
+# Setup repair then resizes the same cells on the paths still short, and
+# every other cell keeps its size. Sizing for slew alone left the sticky
+# and half registers 0.38 ns short on V18's revision.
+set others {}
+foreach inst [get_cells -hierarchical *] {
+    if {![dict exists $names [[sta::sta_to_db_inst $inst] getName]]} {
+        lappend others $inst
+    }
+}
+set_dont_touch $others
+repair_timing -setup -setup_margin 0.1 \
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
+unset_dont_touch $others
+worst "Repaired"
 
 # ----------------------------------------------------------------------------
 # Placement of the resized cells
@@ -131,6 +146,7 @@ global_connect
 # ----------------------------------------------------------------------------
 
 set touched {}
+set resized 0
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -138,6 +154,9 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $start $name] master x y
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    }
     if {[list {*}[$inst getLocation]] ne [list $x $y]} {
         incr moved
     }
