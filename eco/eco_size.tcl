@@ -13,6 +13,11 @@ source flow/timing_corners.tcl
 read_spef -corner ss_100C_1v60 build/flow/10_eco_extract_ss_100C_1v60.spef
 read_spef -corner ff_n40C_1v95 build/flow/10_eco_extract_ff_n40C_1v95.spef
 
+# Port budgets count from the register nearest the mean clock arrival, so
+# the SDC is read again on the extracted wires, as sign-off reads it
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 

@@ -14,6 +14,13 @@ source flow/timing_corners.tcl
 read_spef -corner ss_100C_1v60 build/flow/$::env(REPAIR_FROM)_ss_100C_1v60.spef
 read_spef -corner ff_n40C_1v95 build/flow/$::env(REPAIR_FROM)_ff_n40C_1v95.spef
 
+# Port budgets count from the register whose clock arrives nearest the mean,
+# chosen when the SDC is read. Read before the parasitics, it chose one that
+# the extracted wires put 0.61 ns after the mean at ss (run V19), so the SDC
+# is read again on them, as sign-off reads it.
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
 # Repair margins in ns. The first pass's reroute of about 1,000 nets moved
 # the worst setup path by up to 0.24 ns against its own estimate (run
 # V14), so it repairs to 0.2 ns, and the final pass, whose reroute is a few
@@ -55,8 +62,10 @@ foreach inst [$block getInsts] {
 }
 
 set start [dict create]
+set start_orient [dict create]
 foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set start_orient [$inst getName] [$inst getOrient]
 }
 
 proc net_pins {net} {
@@ -377,9 +386,12 @@ foreach inst $locked {
 }
 
 # A resized cell that the legalizer took more than 20 um away goes back to
-# its old size and place, and the new cells around it make room. In run V18
-# a register of the 64-word line, one size up, moved 430 um to a free row,
-# and its clock leaf read 236 ps of slew at tt against the limit of 150 ps.
+# its old size, place and orientation, and the new cells around it make
+# room. In run V18 a register of the 64-word line, one size up, moved 430 um
+# to a free row, and its clock leaf read 236 ps of slew at tt against the
+# limit of 150 ps. Returned without its orientation, a cell kept that of the
+# row it had been taken to, and its supply pins missed the rails (first try
+# of run V19, PSM-0069 at finish).
 set drift_limit [expr {20 * [$block getDefUnits]}]
 set returned 0
 foreach inst [$block getInsts] {
@@ -394,6 +406,7 @@ foreach inst [$block getInsts] {
     }
     replace_cell [get_cells [$inst getName]] $master
     $inst setLocation $x $y
+    $inst setOrient [dict get $start_orient $name]
     incr returned
 }
 puts "Resized cells returned: $returned"
