@@ -848,3 +848,53 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - n/a
      - n/a
      - v18_fault_repair.rst
+   * - X26
+     - e474c08
+     - global and detailed placement from V18's power grid with each input port's buffer fixed at its pin, at four threads: ctl_valid to ctl_ready -0.245 ns at detailed placement (V18 -0.366)
+     - -2.55 (placement)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - v19_misses.rst
+   * - X27
+     - e474c08
+     - global route stage from V18's clock tree with the clock cells held in place, at four threads: leaf nets' span 95,546 um (CTS 95,499, V18 96,090)
+     - -0.34 (global route)
+     - n/a
+     - -0.03
+     - see V19
+     - n/a
+     - n/a
+     - v19_misses.rst
+   * - X28
+     - e474c08
+     - first route repair pass on V18's detailed route, script only, at four threads: one late-clock buffer per register (3), 19 resized cells returned
+     - +0.171 (repair extraction)
+     - n/a
+     - +0.050
+     - 357
+     - n/a
+     - n/a
+     - v19_misses.rst
+   * - X29
+     - 9b5fe66
+     - the new ECO sizing stage on V18's rounding revision, its reroute and extraction at three threads: rounding cone from -5.019 ns to no miss (worst register path +0.22 ns)
+     - -0.65 (extraction, base path ctl_valid)
+     - n/a
+     - +0.05
+     - 357
+     - n/a
+     - n/a
+     - v19_misses.rst
+   * - V19
+     - a4b862a
+     - make signoff at twelve threads in a fresh clone: first try of e474c08 stopped at finish (PSM-0069, two returned cells in the wrong orientation), then continued from the route repair at a4b862a; base OPEN on pending rows alone (setup on the parser's gate enable, clock pin slew 162.9 ps); rounding revision made on it
+     - -0.378 (sign-off)
+     - -0.378
+     - +0.049 (sign-off)
+     - 379
+     - 198
+     - 66,228
+     - v19_misses.rst
