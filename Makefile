@@ -314,7 +314,7 @@ FORCE:
 # Reference model and own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model model-check checks gate_rules count_crossing ci
+.PHONY: model model-check checks gate_rules count_crossing symbol_latency ci
 
 model:
 	python3 model/gen_cases.py
@@ -332,6 +332,11 @@ gate_rules:
 # which the bench cannot show because it may not reach inside the design
 count_crossing:
 	tests/unit/count_crossing/run.sh
+
+# The SYMBOL_REPORT latency against the interval that the design takes from
+# the scatter's first bin to the first prefix sample's FIFO write
+symbol_latency:
+	tests/unit/symbol_latency/run.sh
 
 checks: $(BUILD)/6_detail_place.odb
 	python3 scripts/reset_xcheck.py
@@ -377,6 +382,7 @@ ci: model-check
 	    python3 scripts/reset_xcheck.py || status=1; \
 	    $(MAKE) gate_rules || status=1; \
 	    $(MAKE) count_crossing || status=1; \
+	    $(MAKE) symbol_latency || status=1; \
 	    exit $$status; } > build/signoff/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
 	$(MAKE) detail_place THREADS=$(CI_THREADS) || status=1; \

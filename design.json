@@ -75,7 +75,8 @@
       "+test=underrun",
       "+test=ranging",
       "+test=long_prefix",
-      "+test=bad_packets"
+      "+test=bad_packets",
+      "+test=sample_reset_pair"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,13 +160,12 @@ bit 0 follows a sample-domain reset once the core has flushed, and FLUSH
 follows it when symbols were flushed. A sample reset that ends before the core
 reset ends is covered by RESET_DONE with bit 1 alone. A sample reset that
 reaches the walker before it starts to report the previous one shares that
-word and its FLUSH, and one that starts later gets its own. One that reaches
-the walker in the cycle in which it queues a RESET_DONE that a FLUSH follows
-is not reported and flushes nothing, which is an open fault. The SYMBOL_REPORT latency runs from the
-cycle in which the scatter starts the symbol's first bin to the cycle in which
-its first prefix sample is written into the output FIFO; its symbol cycles
-run from the symbol's first to its last bin into the pre-equalizer, inclusive.
-Both saturate at 4,095.
+word and its FLUSH, and one that starts later gets its own.
+
+The SYMBOL_REPORT latency runs from the cycle in which the scatter starts the
+symbol's first bin to the cycle in which its first prefix sample is written
+into the output FIFO. Its symbol cycles run from the symbol's first to its
+last bin into the pre-equalizer, inclusive. Both saturate at 4,095.
 
 The delay from each event to its word entering the queue is given below in
 core cycles.

@@ -284,9 +284,9 @@ Bound                                           2,150
 
 The IFFT as built takes 1,046 cycles from its input register to its first
 output (1,023 delay words, 10 butterfly registers, 12 twiddle product
-registers and the input register). The testbench measures a latency of
-2,082 to 2,095 cycles over its workload and lead-window runs, so the bound
-holds with at least 55 cycles of margin.
+registers and the input register). The latency that SYMBOL_REPORT gives
+reaches at most 2,088 cycles over the testbench's runs, so the bound holds
+with at least 62 cycles of margin.
 
 The window unit never reads a half before it is complete. An early read
 would have to stay within 30 cycles, because at the shortest prefix (48) the

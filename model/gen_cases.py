@@ -461,6 +461,32 @@ def count_set_sample_reset(run):
     run.end(last_sample(run, grant) + 300)
 
 
+def sample_reset_pair(run):
+    setup(run)
+
+    # Three symbols queued far ahead are flushed by a long sample reset. A
+    # second reset falls 0 to 7 cycles after its release, and the grant taken
+    # while that one holds is already due on the restarted count, so only a
+    # flush keeps it from a LATE_START. Each trial ends with a READ_DATA, so
+    # that an optional RESET_DONE of one trial is never matched by the next.
+    gate = 2000
+    for cycles in range(8):
+        run.at(gate).grant(cycles, 0, 8, 2, 30000)
+        run.grant(cycles, 40, 8, 1, 30000 + 2 * SYMBOL)
+        run.sample_reset(gate + 100, samples=400)
+        run.sample_reset(samples=40, after=cycles)
+        run.during_reset().grant(7 - cycles, 80, 8, 1, run.registers[LEAD] - 100)
+        run.at(60).read_reg(LEAD)
+        gate = 100
+
+    # The restarted count paces a grant again. Its samples come at counts
+    # that the first count space never reached, since the bench follows
+    # counts, not spaces.
+    tx_count = 1000 + 1448 + 150
+    grant = run.at(1000).grant(5, 0, 120, 1, tx_count)
+    run.end(last_sample(run, grant) + 300)
+
+
 RUNS = [
     ("workload", workload, 1),
     ("lead_low", lead_low, 2),
@@ -479,6 +505,7 @@ RUNS = [
     ("bitload_reset", bitload_reset, 12),
     ("count_set_core_reset", count_set_core_reset, 13),
     ("count_set_sample_reset", count_set_sample_reset, 14),
+    ("sample_reset_pair", sample_reset_pair, 15),
 ]
 
 

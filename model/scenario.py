@@ -31,6 +31,17 @@ SEND_FLOOR = 2093 * CYCLE + 4
 HALF_LEFT = 640
 FIFO_AHEAD = 48
 DISCARD_LIMIT = 60
+FLUSH_TAKEN = 6 * CYCLE
+
+# A sample reset reaches the walker 1 to 2 cycles after its pin falls, and the
+# walker starts to report a release 4 to 5 cycles after the pin rises. A reset
+# that falls within 2 cycles of the release before it therefore shares that
+# report, and one that falls 3 or more cycles after it gets its own. Half a
+# cycle either way covers the netlists' delays. The bench drives a pin 1 ns
+# after the core edge.
+RESET_SHARED = 1.5 * CYCLE
+RESET_OWN = 3.5 * CYCLE
+BENCH_SKEW = 1.0 / SAMPLE_NS
 
 # ----------------------------------------------------------------------------
 # Packets, registers and status words
@@ -87,6 +98,7 @@ ACT_STATUS_READY = 4
 ACT_REPORTS = 5
 ACT_CTL_STALL = 6
 ACT_WATCHDOG = 7
+ACT_SAMPLE_AGAIN = 8
 
 FLAG_GATE = 0x1
 FLAG_END = 0x2
@@ -413,12 +425,32 @@ class Run:
         self.active_page = 0
         self.status(release, release + 6, "reset", RESET_DONE, 0x2)
 
-    def sample_reset(self, count, samples=20, mask_after=8):
-        time = self.time_of(count)
+    def sample_reset(self, count=None, samples=20, mask_after=8, after=None):
+        """A sample reset at a count, or after core cycles from the release of
+        the sample reset before it."""
+        if after is None:
+            time = self.time_of(count)
+            shared = None
+            self.action(ACT_SAMPLE_RESET, count, samples, mask_after)
+        else:
+            before = self.resets[-1] if self.resets else None
+            if before is None or before["kind"] != "sample" or before["epoch"] + 1 != self.epoch:
+                raise ScenarioError(f"{self.name}: no sample reset right before this one")
+            if before["shared"]:
+                raise ScenarioError(f"{self.name}: three sample resets may share one report")
+            time = before["release"] + after * CYCLE
+            if (after + 1) * CYCLE + BENCH_SKEW <= RESET_SHARED:
+                shared = "certain"
+            elif after * CYCLE >= RESET_OWN:
+                shared = None
+            else:
+                shared = "possible"
+            count = 0
+            self.action(ACT_SAMPLE_AGAIN, 0, (after << 16) | samples, mask_after)
         release = time + samples + 1
-        self.action(ACT_SAMPLE_RESET, count, samples, mask_after)
         reset = dict(kind="sample", time=time, release=release, count=count & MASK32,
-                     space=self.space, epoch=self.epoch, flushed=0)
+                     space=self.space, epoch=self.epoch, flushed=0, shared=shared,
+                     follows=after is not None)
         self.resets.append(reset)
         self.stream.append(reset)
         self.epoch += 1
@@ -426,7 +458,24 @@ class Run:
         self.space_origin[self.space] = 0
         self.space_time[self.space] = release + 2
         self.stream_floor = release
-        reset["done"] = self.status(release, release + 12, "reset", RESET_DONE, 0x1)
+
+        # A shared report moves to the later release
+        if shared == "certain":
+            reset["done"] = before["done"]
+            reset["done"].early = release
+            reset["done"].late = release + 12
+        elif shared == "possible":
+            before["done"].late = release + 12
+            reset["done"] = self.add_event(release, release + 12, "reset", status_word(RESET_DONE, 0x1),
+                                           status_mask(RESET_DONE), optional=True)
+        else:
+            reset["done"] = self.status(release, release + 12, "reset", RESET_DONE, 0x1)
+
+    def during_reset(self):
+        """Offer the next packet as soon as the last sample reset falls."""
+        reset = self.resets[-1]
+        self.stream_floor = reset["time"]
+        return self.stalls_until(reset["time"] + 2 * CYCLE)
 
     def expect_reports(self):
         self.report_symbols = True
@@ -486,6 +535,21 @@ class Run:
             grant = item
             parse_early = grant.words[-1].early
             parse_late = grant.words[-1].late + PARSE_SLACK
+
+            # a grant taken while a sample reset holds is flushed by it
+            opener = next((r for r in resets if r["kind"] == "sample" and r["epoch"] + 1 == grant.epoch), None)
+            if opener is not None and grant.words[-1].late + FLUSH_TAKEN < opener["release"]:
+                for index in range(grant.symbols):
+                    symbol = Symbol(grant, index, position)
+                    position += grant.bits
+                    symbol.fate = "flushed"
+                    self.symbols.append(symbol)
+                    opener["flushed"] += 1
+                scatter_free = max(scatter_free, opener["release"]) + grant.bits * grant.symbols / 64 * CYCLE + 8
+                continue
+            if opener is not None and parse_early + FLUSH_TAKEN < opener["done"].late:
+                raise ScenarioError(f"{self.name}: grant at {grant.tx_count} taken too close to the "
+                                    f"RESET_DONE of a sample reset")
             for index in range(grant.symbols):
                 symbol = Symbol(grant, index, position)
                 position += grant.bits
@@ -495,6 +559,8 @@ class Run:
                 symbol.lead = self.lead_at(symbol, exam_early, exam_late)
                 due = self.time_of((symbol.start - symbol.lead) & MASK32, grant.space)
                 reset = next((r for r in resets if r["epoch"] == grant.epoch), None)
+                if reset is not None and reset.get("follows"):
+                    raise ScenarioError(f"{self.name}: grant between two sample resets")
                 symbol.cut = None if reset is None else reset["count"]
                 symbol.tail_cut = None
 
@@ -620,13 +686,34 @@ class Run:
                     symbol.fate = "sent"
                 previous = symbol
 
-        # sample resets report the symbols of queued grants that they flushed
-        for reset in self.resets:
-            if reset["kind"] == "sample" and reset["flushed"]:
-                done = reset["done"]
-                self.status(done.early, done.late + 4, "reset", FLUSH, reset["flushed"])
+        # Sample resets report the symbols of queued grants that they flushed.
+        # Two resets that share a RESET_DONE share its FLUSH, and where the
+        # sharing is not certain both forms are allowed.
+        sample_resets = [r for r in self.resets if r["kind"] == "sample"]
+        for index, reset in enumerate(sample_resets):
+            if reset["shared"] == "certain":
+                continue
+            done = reset["done"]
+            later = sample_resets[index + 1] if index + 1 < len(sample_resets) else None
+            sharing = later["shared"] if later is not None else None
+            if sharing == "certain":
+                self.flush_word(done, 1, reset["flushed"] + later["flushed"])
+            elif sharing == "possible":
+                both = reset["flushed"] + later["flushed"]
+                self.flush_word(done, 1, both, optional=later["flushed"] != 0)
+                if reset["flushed"] and later["flushed"]:
+                    self.flush_word(done, 2, reset["flushed"], optional=True)
+            else:
+                self.flush_word(done, 1, reset["flushed"], optional=reset["shared"] == "possible")
 
         self.settle_pages()
+
+    def flush_word(self, done, step, flushed, optional=False):
+        """FLUSH right behind its RESET_DONE."""
+        if flushed:
+            event = self.add_event(done.early, done.late + 4, "reset", status_word(FLUSH, flushed),
+                                   status_mask(FLUSH), optional)
+            event.order = done.order + step / 4
 
     def lead_at(self, symbol, exam_early, exam_late):
         """LEAD in effect when the walker first examines the symbol."""

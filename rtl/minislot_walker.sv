@@ -136,6 +136,7 @@ module minislot_walker (
     logic [15:0] flush_count;
     logic [7:0]  flush_left;
     logic        report_step;
+    logic        report_again;
 
     logic [6:0]  reads_skip;
     logic [6:0]  reads_left;
@@ -305,6 +306,7 @@ module minislot_walker (
             flush_count        <= 16'd0;
             flush_left         <= 8'd0;
             report_step        <= 1'b0;
+            report_again       <= 1'b0;
             reads_skip         <= 7'd0;
             reads_left         <= 7'd0;
             read_ms            <= 7'd0;
@@ -518,11 +520,14 @@ module minislot_walker (
                     end
                 end
 
+                // A sample reset that falls while RESET_DONE is queued gets
+                // its own report, so the FLUSH step keeps the flush mode.
                 ST_REPORT: begin
                     walker_event_valid <= 1'b1;
                     if (!report_step) begin
                         walker_event_word <= RESET_DONE_SAMPLE;
                         report_step       <= 1'b1;
+                        report_again      <= sample_fall;
                         if (flush_count == 16'd0) begin
                             flush_mode <= sample_fall;
                             state      <= ST_IDLE;
@@ -530,7 +535,7 @@ module minislot_walker (
                     end else begin
                         walker_event_word <= {TYPE_FLUSH, 12'd0, flush_count};
                         flush_count       <= 16'd0;
-                        flush_mode        <= sample_fall;
+                        flush_mode        <= sample_fall || report_again;
                         state             <= ST_IDLE;
                     end
                 end

@@ -731,8 +731,9 @@ module tx_window #(
     // Symbol report and OUTPUT_DROP
     // ------------------------------------------------------------------------
 
-    // The descriptor comes with the symbol's last bin, so the symbol cycles
-    // less one are added to the time since the descriptor.
+    // The descriptor leaves the QAM map three cycles after the symbol's last
+    // bin is taken, so the symbol cycles and two more are added to the time
+    // since the descriptor.
     logic        report_valid;
     logic        report_half;
     logic [15:0] report_elapsed;
@@ -776,7 +777,7 @@ module tx_window #(
         report_start   <= fifo_start[3:0];
     end
 
-    assign report_latency = {1'b0, report_elapsed} + {5'd0, report_cycles} - 17'd1;
+    assign report_latency = {1'b0, report_elapsed} + {5'd0, report_cycles} + 17'd2;
     assign latency_field  = (report_latency[16:12] != 5'd0) ? 12'd4095 : report_latency[11:0];
 
     always_ff @(posedge gated_clk) begin

@@ -27,6 +27,7 @@ module urchin_otx_tb;
     localparam logic [7:0] ACT_REPORTS      = 8'd5;
     localparam logic [7:0] ACT_CTL_STALL    = 8'd6;
     localparam logic [7:0] ACT_WATCHDOG     = 8'd7;
+    localparam logic [7:0] ACT_SAMPLE_AGAIN = 8'd8;
 
     localparam logic [3:0] TX_CHECK  = 4'h1;
     localparam logic [3:0] TX_IGNORE = 4'h2;
@@ -146,6 +147,12 @@ module urchin_otx_tb;
     bit          core_reset_acted;
     bit          sample_reset_acted;
     int          sample_hold_left;
+    bit          again_armed;
+    int          again_cycles;
+    int          again_samples;
+    int          again_mask;
+    realtime     sample_release_time;
+    realtime     core_edge_time;
     bit          tx_hold;
     int          tx_mask_left;
     int          mask_after;
@@ -275,6 +282,12 @@ module urchin_otx_tb;
         core_reset_acted  = 1'b0;
         sample_reset_acted = 1'b0;
         sample_hold_left  = 0;
+        again_armed       = 1'b0;
+        again_cycles      = 0;
+        again_samples     = 0;
+        again_mask        = 0;
+        sample_release_time = 0;
+        core_edge_time     = 0;
         tx_hold           = 1'b1;
         tx_mask_left      = 0;
         mask_after        = 0;
@@ -359,6 +372,7 @@ module urchin_otx_tb;
                 check_status(sts_data);
 
             @(posedge core_clk);
+            core_edge_time = $realtime;
             if (!core_rst_n) begin
                 ctl_fire = 1'b0;
                 cb_fire = 1'b0;
@@ -384,6 +398,19 @@ module urchin_otx_tb;
                     tx_mask_left = mask_after;
                     tx_hold = !sample_rst_n;
                 end
+            end
+
+            // A queued sample reset falls a set number of cycles after the
+            // release of the one before it. The cycles count from the first
+            // rising edge after that release, also when the release came
+            // within the last nanosecond.
+            if (again_armed && sample_rst_n && core_edge_time > sample_release_time) begin
+                if (again_cycles == 0) begin
+                    again_armed = 1'b0;
+                    start_sample_reset(again_samples, again_mask);
+                end
+                else
+                    again_cycles--;
             end
 
             if (core_skip) begin
@@ -524,6 +551,7 @@ module urchin_otx_tb;
                 sample_hold_left--;
                 if (sample_hold_left == 0) begin
                     sample_rst_n = 1'b1;
+                    sample_release_time = $realtime;
                     tx_mask_left = mask_after;
                     tx_hold = !core_rst_n;
                 end
@@ -625,18 +653,14 @@ module urchin_otx_tb;
                     epoch++;
                     core_skip = 1'b1;
                 end
-                ACT_SAMPLE_RESET: begin
-                    sample_rst_n = 1'b0;
-                    count = '0;
-                    sync_first = 1'b0;
-                    sync_second = 1'b0;
-                    sample_hold_left = int'(action[31:0]);
-                    mask_after = int'(action[79:64]);
-                    tx_hold = 1'b1;
-                    in_segment = 1'b0;
-                    count_offset = '0;
-                    offset_known = 1'b1;
-                    epoch++;
+                ACT_SAMPLE_RESET: start_sample_reset(int'(action[31:0]), int'(action[79:64]));
+                ACT_SAMPLE_AGAIN: begin
+                    // value[31:16] core cycles after the next release,
+                    // value[15:0] sample clocks long
+                    again_armed = 1'b1;
+                    again_cycles = int'(action[31:16]);
+                    again_samples = int'(action[15:0]);
+                    again_mask = int'(action[79:64]);
                 end
                 ACT_STATUS_READY: sts_level = action[0];
                 ACT_REPORTS:      reports_expected = int'(action[31:0]);
@@ -649,6 +673,20 @@ module urchin_otx_tb;
                 default: fail($sformatf("unknown action %08h", action));
             endcase
         end
+    endtask
+
+    task automatic start_sample_reset(int samples, int mask);
+        sample_rst_n = 1'b0;
+        count = '0;
+        sync_first = 1'b0;
+        sync_second = 1'b0;
+        sample_hold_left = samples;
+        mask_after = mask;
+        tx_hold = 1'b1;
+        in_segment = 1'b0;
+        count_offset = '0;
+        offset_known = 1'b1;
+        epoch++;
     endtask
 
     // ========================================================================

@@ -141,7 +141,7 @@ and the `signoff` command, which is the project's sign-off tool.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off checks of the bench, mutants and coverage (with the second bench of six fault runs), the flow through detailed placement, the early constraint check, the floorplan check, the reset and scan simulations, the gating rules and the count crossing test |
+| `make ci` | the test command: sign-off checks of the bench, mutants and coverage (with the second bench of six fault runs), the flow through detailed placement, the early constraint check, the floorplan check, the reset and scan simulations, the gating rules, the count crossing test and the symbol latency test |
 | `make model` | regenerates tests/cases from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage under build/flow |
 | `make cts`, `make clock_report` | clock trees, and their skew and SRAM capture lateness at three corners on placement parasitics |
@@ -155,6 +155,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `scripts/pin_exit.sh MASTER ORIENT YMOD JOBS` | route test of one turned SRAM's pin edges at 46 x positions (runs A1 to A3); needs build/flow/sram |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make count_crossing` | the walker against a COUNT_SET whose Gray bits cross in different cycles, forced inside the design in an RTL simulation (14 trials) |
+| `make symbol_latency` | the SYMBOL_REPORT latency of six symbols against the interval counted inside the design, from the scatter's first bin to the first prefix sample's FIFO write, in an RTL simulation |
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
