@@ -76,11 +76,14 @@ module ctl_parser (
 
     logic gated_clk;
     logic clock_enable;
+    logic status_busy;
 
-    clock_gate u_clock_gate (
+    clock_gate #(
+        .TERMS (3)
+    ) u_clock_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (clock_enable),
+        .enable    ({clock_enable, ctl_valid, status_busy}),
         .test_mode (test_mode),
         .gated_clk (gated_clk)
     );
@@ -620,7 +623,6 @@ module ctl_parser (
         end
     end
 
-    logic status_busy;
 
     ctl_parser_status_queue u_status_queue (
         .clk                 (gated_clk),
@@ -647,8 +649,9 @@ module ctl_parser (
     // Clock enable
     // ------------------------------------------------------------------------
 
+    // ctl_valid and the status queue's busy, which holds sts_ready, join at
+    // the gate itself, since the MAC drives both late in the cycle
     assign clock_enable = !started
-                       || ctl_valid
                        || header_pending
                        || payload_pending
                        || coef_busy
@@ -660,7 +663,6 @@ module ctl_parser (
                        || (out_event_req != out_event_ack)
                        || walker_event_valid
                        || scatter_event_valid
-                       || window_event_valid
-                       || status_busy;
+                       || window_event_valid;
 
 endmodule
