@@ -119,7 +119,7 @@ detail_place: $(BUILD)/6_detail_place.odb
 # ----------------------------------------------------------------------------
 
 $(BUILD)/cts.stamp: $(BUILD)/6_detail_place.odb FORCE
-	@$(STAMP) $@ "" $< flow/cts.tcl $(SDC)
+	@$(STAMP) $@ "" $< flow/cts.tcl flow/clock_legalize.tcl $(SDC)
 
 $(BUILD)/7_cts.odb: $(BUILD)/cts.stamp
 	$(call openroad,7_cts,flow/cts.tcl)
@@ -169,7 +169,7 @@ VIEWS     := $(call HANDOFF,$(BUILD))
 .PHONY: global_route detail_route route_repair timing_repair finish views gds all final_checks routed_image signoff clock_report_routed
 
 $(BUILD)/global_route.stamp: $(BUILD)/7_cts.odb FORCE
-	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/global_route.tcl $(ROUTE)
+	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $< flow/global_route.tcl flow/clock_legalize.tcl $(ROUTE)
 
 $(BUILD)/8_global_route.odb: $(BUILD)/global_route.stamp
 	$(call openroad,8_global_route,flow/global_route.tcl)

@@ -588,13 +588,15 @@ proc cell_count {} {
 
 report_slack "Worst slack before repair (ns)"
 set cells [cell_count]
+source flow/clock_legalize.tcl
+record_clock_cells
 repair_design
 
 # Legalizing the repairs moves their neighbours, in places by tens of
 # microns, so repair and legalization run twice
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_slack "Worst slack after the first repair (ns)"
 
@@ -606,7 +608,7 @@ puts "Repair added [expr {[cell_count] - $cells}] cells"
 # Legal placement and reports
 # ----------------------------------------------------------------------------
 
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 
