@@ -62,8 +62,8 @@ proc legalize {} {
             lassign [$inst getLocation] new_x new_y
             if {abs($new_x - $x) + abs($new_y - $y) > $limit} {
                 replace_cell [get_cells [$inst getName]] $master
-                $inst setLocation $x $y
                 $inst setOrient $orient
+                $inst setLocation $x $y
                 incr returned
             }
         }

@@ -405,8 +405,8 @@ foreach inst [$block getInsts] {
         continue
     }
     replace_cell [get_cells [$inst getName]] $master
-    $inst setLocation $x $y
     $inst setOrient [dict get $start_orient $name]
+    $inst setLocation $x $y
     incr returned
 }
 puts "Resized cells returned: $returned"
