@@ -110,20 +110,26 @@ $(ECO)/9_detail_route.odb: $(ECO)/route.stamp
 eco_route: $(ECO)/9_detail_route.odb
 
 # Drive sizes of the revision's cells on the parasitics of its route, then
-# a route of the nets that sizing changed
-$(ECO)/size.stamp: $(ECO)/9_detail_route.odb FORCE
-	@$(STAMP) $@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $(ECO)/9_detail_route.odb \
+# a route of the nets that sizing changed, in two rounds. Arguments: the
+# routed stage, the extraction, the sized stage.
+define eco_size_round
+$(ECO)/$(3).stamp: $(ECO)/$(1).odb FORCE
+	@$(STAMP) $$@ "ROUTE_WITH_VIOLATIONS=$(ROUTE_WITH_VIOLATIONS)" $(ECO)/$(1).odb \
 	    flow/route_extract.tcl eco/eco_size.tcl flow/drive_size.tcl flow/net_names.tcl flow/route_eco.tcl $(ROUTE)
 
-$(ECO)/10_eco_size.odb: $(ECO)/size.stamp $(ECO_RUN)/.linked
+$(ECO)/$(3).odb: $(ECO)/$(3).stamp $(ECO_RUN)/.linked
 	@mkdir -p $(ECO_LOGS)
-	cd $(ECO_RUN) && EXTRACT_FROM=9_detail_route EXTRACT_TO=10_eco_extract $(TIME) -o $(CURDIR)/$(ECO_LOGS)/10_eco_extract.time \
-	    openroad -no_splash -exit -threads 4 -log $(CURDIR)/$(ECO_LOGS)/10_eco_extract.log flow/route_extract.tcl > /dev/null
-	cd $(ECO_RUN) && $(TIME) -o $(CURDIR)/$(ECO_LOGS)/10_eco_size.time \
-	    openroad -no_splash -exit -threads 4 -log $(CURDIR)/$(ECO_LOGS)/10_eco_size.log $(CURDIR)/eco/eco_size.tcl > /dev/null
-	$(call route_eco,$(ECO),10_eco_size,4)
+	cd $(ECO_RUN) && EXTRACT_FROM=$(1) EXTRACT_TO=$(2) $(TIME) -o $(CURDIR)/$(ECO_LOGS)/$(2).time \
+	    openroad -no_splash -exit -threads 4 -log $(CURDIR)/$(ECO_LOGS)/$(2).log flow/route_extract.tcl > /dev/null
+	cd $(ECO_RUN) && SIZE_FROM=$(2) SIZE_TO=$(3) $(TIME) -o $(CURDIR)/$(ECO_LOGS)/$(3).time \
+	    openroad -no_splash -exit -threads 4 -log $(CURDIR)/$(ECO_LOGS)/$(3).log $(CURDIR)/eco/eco_size.tcl > /dev/null
+	$$(call route_eco,$(ECO),$(3),4)
+endef
 
-eco_size: $(ECO)/10_eco_size.odb
+$(eval $(call eco_size_round,9_detail_route,10_eco_extract,10_eco_size))
+$(eval $(call eco_size_round,10_eco_size,11_eco_extract,11_eco_size))
+
+eco_size: $(ECO)/11_eco_size.odb
 
 # The base's finish, view and GDS scripts run unchanged in a folder whose
 # build/flow is build/eco, so that they read and write the revision's files
@@ -134,11 +140,11 @@ $(ECO_RUN)/.linked:
 	ln -sfn $(CURDIR)/$(ECO) $(ECO_RUN)/build/flow
 	touch $@
 
-$(ECO)/finish.stamp: $(ECO)/10_eco_size.odb FORCE
+$(ECO)/finish.stamp: $(ECO)/11_eco_size.odb FORCE
 	@$(STAMP) $@ "" $< flow/finish.tcl flow/net_names.tcl $(ROUTE)
 
 # The revision's sized route is finished as it is, without the base's repair
-$(ECO)/final.odb: export ROUTED_DB = build/flow/10_eco_size.odb
+$(ECO)/final.odb: export ROUTED_DB = build/flow/11_eco_size.odb
 $(ECO)/final.odb: $(ECO)/finish.stamp $(ECO_RUN)/.linked
 	cd $(ECO_RUN) && $(TIME) -o $(CURDIR)/$(ECO_LOGS)/finish.time openroad -no_splash -exit \
 	    -threads 4 -log $(CURDIR)/$(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null

@@ -8,16 +8,22 @@
 # xor2_1 drove 140.8 fF at 4.35 ns of slew, so the revision missed setup by
 # 5.019 ns. Here the new cells, and the base cells that drive their nets,
 # go one size up wherever the extracted route puts a pin over its limit.
-read_db build/flow/10_eco_extract.odb
+# The route of the resized nets takes some of them round again, so sizing
+# runs a second round on that route's own extraction. SIZE_FROM names the
+# extracted database, SIZE_TO the stage that this round writes.
+set from $::env(SIZE_FROM)
+set to   $::env(SIZE_TO)
+read_db build/flow/$from.odb
 source flow/timing_corners.tcl
-read_spef -corner ss_100C_1v60 build/flow/10_eco_extract_ss_100C_1v60.spef
-read_spef -corner ff_n40C_1v95 build/flow/10_eco_extract_ff_n40C_1v95.spef
+read_spef -corner ss_100C_1v60 build/flow/${from}_ss_100C_1v60.spef
+read_spef -corner ff_n40C_1v95 build/flow/${from}_ff_n40C_1v95.spef
 
 # Port budgets count from the register nearest the mean clock arrival, so
 # the SDC is read again on the extracted wires, as sign-off reads it
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -52,7 +58,7 @@ puts "ECO sizing: [llength $only] cells of the revision and their drivers"
 
 set start [dict create]
 foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # ----------------------------------------------------------------------------
@@ -96,47 +102,86 @@ worst "Repaired"
 # ----------------------------------------------------------------------------
 
 proc changed {inst} {
-    return [expr {[dict get $::start [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+    return [expr {[lrange [dict get $::start [$inst getName]] 0 2] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
 }
 
-# Fill goes within 20 um of the resized cells. Taken out only in their own
-# rows, it left 14 of them no room within 200 um.
-set boxes {}
-foreach inst [$block getInsts] {
-    if {[changed $inst]} {
-        lappend boxes [$inst getBBox]
-    }
-}
-set removed 0
-foreach inst [$block getInsts] {
-    if {![string match FILL_* [$inst getName]]} {
-        continue
-    }
-    set fill [$inst getBBox]
-    foreach box $boxes {
-        if {[$fill xMax] > [$box xMin] - 20 * $dbu && [$fill xMin] < [$box xMax] + 20 * $dbu
-                && [$fill yMax] > [$box yMin] - 20 * $dbu && [$fill yMin] < [$box yMax] + 20 * $dbu} {
-            odb::dbInst_destroy $inst
-            incr removed
-            break
+# Fill goes within a margin of the resized cells, first 20 um. Taken out
+# only in their own rows, it left 14 of them no room within 200 um.
+proc take_fill {margin} {
+    global block dbu
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[changed $inst]} {
+            lappend boxes [$inst getBBox]
         }
     }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match FILL_* [$inst getName]]} {
+            continue
+        }
+        set fill [$inst getBBox]
+        foreach box $boxes {
+            if {[$fill xMax] > [$box xMin] - $margin * $dbu && [$fill xMin] < [$box xMax] + $margin * $dbu
+                    && [$fill yMax] > [$box yMin] - $margin * $dbu && [$fill yMin] < [$box yMax] + $margin * $dbu} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Only the changed cells move. A tie cell beside some cells breaks npc.2, so
+# it keeps one site either side while the legalizer runs. Fill may abut it.
+proc place_changed {displacement} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set failed [catch {detailed_placement -max_displacement $displacement}]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return $failed
 }
-# A tie cell beside some cells breaks npc.2, so it keeps one site either
-# side while the legalizer runs. Fill may abut it.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement {200 40}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# The second round found no room within 200 um for one xor2 on V19's
+# revision, so a failed legalization takes fill out to 60 um and reaches
+# further, and if that fails too, the cells that grew go back to their old
+# size and place
+set removed [take_fill 20]
+if {[place_changed {200 40}]} {
+    incr removed [take_fill 60]
+    puts "ECO sizing: legalization within 200 um failed, fill taken out to 60 um"
+    if {[place_changed {600 120}]} {
+        set reverted 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $start $name]} {
+                continue
+            }
+            lassign [dict get $start $name] master x y orient
+            set old [$db findMaster $master]
+            if {[$inst getMaster] ne $old && [[$inst getMaster] getWidth] > [$old getWidth]} {
+                replace_cell [get_cells $name] $master
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                incr reverted
+            }
+        }
+        puts "ECO sizing: legalization failed again, $reverted grown cells returned"
+        if {[place_changed {600 120}]} {
+            error "ECO sizing: the resized cells could not be legalized"
+        }
+    }
 }
 check_placement -verbose
 
@@ -172,6 +217,31 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# A clock leaf that the revision's route took far round is routed again. In
+# run V19 the leaf that took the four new registers got 906 um of wire for
+# the 87 um that the base gave it, and its clock pins read 0.39 ns of slew at
+# ss and 253 ps at tt. A leaf with a register's clock pin over 0.25 ns at ss
+# goes, since the limit of 150 ps at tt reads about 0.23 ns at ss.
+set detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [$master getName]] && ![$master isBlock]} {
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+        }
+    }
+    if {$worst > 0.25} {
+        puts [format "ECO sizing: clock net %s routed again, %.3f ns of slew at ss" [$net getName] $worst]
+        lappend touched $net
+        incr detours
+    }
+}
+
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
@@ -184,15 +254,16 @@ global_route -end_incremental -allow_congestion
 puts [format "ECO sizing: %d cells resized, %d moved, %d fill cells taken out, %d nets routed again" \
     $resized $moved $removed [llength $touched]]
 
-set file [open build/flow/eco_sizing.txt w]
+set file [open build/flow/${to}.txt w]
 puts $file [format "%-24s %6d" "Cells resized" $resized]
 puts $file [format "%-24s %6d" "Cells moved" $moved]
 puts $file [format "%-24s %6d" "Nets rerouted" [llength $touched]]
+puts $file [format "%-24s %6d" "Clock detours rerouted" $detours]
 close $file
 
 # The nets are routed in a session of their own (flow/route_eco.tcl)
-write_db build/flow/10_eco_size_placed.odb
-set file [open build/flow/10_eco_size_touched.txt w]
+write_db build/flow/${to}_placed.odb
+set file [open build/flow/${to}_touched.txt w]
 puts $file [join [lmap net $touched {$net getName}] \n]
 close $file
-close [open build/flow/10_eco_size_cleared.txt w]
+close [open build/flow/${to}_cleared.txt w]
