@@ -229,3 +229,26 @@ is the top-level testbench run ``+test=NAME``.
        (runs/v18_fault_repair.rst). The review's case of single-symbol
        grants in one burst has no bench run, because the reference model
        requires a grant's pilot order to match the burst's.
+   * - S8
+     - After the repair of S7: a sample reset whose copy reaches the walker
+       in the cycle in which it queues a RESET_DONE that a FLUSH follows is
+       neither reported nor flushed, and the grant taken during it is sent
+       at its count after the restart; the SYMBOL_REPORT latency field reads
+       3 cycles less than the interval that it defines (2,082 for 2,085).
+     - medium
+     - The walker's FLUSH step keeps the flush mode for a reset that fell in
+       the RESET_DONE step, and the latency adds the QAM map's three cycles
+       (interface 4). The parser's clock gate ORs ctl_valid and the status
+       queue's busy in its own module, a change of structure for setup
+       timing that keeps the gate's function. A review of the change worked
+       resets of one and two cycles in each walker state and against a core
+       reset, bursts, held and underrun symbols and the gate in reset and
+       test mode. It found the latency figures of specification 2.9 stale
+       (now 2,085 to 2,098 cycles, 52 cycles of margin), and that the
+       latency field wraps at 65,536 cycles before it saturates, so an
+       interval of 66,562 to 69,631 cycles after a COUNT_SET that moves the
+       counter back by some 45,000 samples reads below 4,095. That wrap is
+       not mended.
+     - bench:sample_reset_pair and make symbol_latency, each failing on the
+       RTL of commit 08c18c7 and passing on commit 07355e5; the wrap has no
+       test.

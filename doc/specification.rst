@@ -284,9 +284,10 @@ Bound                                           2,150
 
 The IFFT as built takes 1,046 cycles from its input register to its first
 output (1,023 delay words, 10 butterfly registers, 12 twiddle product
-registers and the input register). The latency that SYMBOL_REPORT gives
-reaches at most 2,088 cycles over the testbench's runs, so the bound holds
-with at least 62 cycles of margin.
+registers and the input register). The latency that SYMBOL_REPORT gives is
+2,085 cycles when the first prefix sample finds room in the FIFO, and it
+reaches 2,098 cycles over the testbench's runs (run lead_high), so the bound
+holds with 52 cycles of margin.
 
 The window unit never reads a half before it is complete. An early read
 would have to stay within 30 cycles, because at the shortest prefix (48) the
@@ -307,9 +308,9 @@ and the walker's release take up to 16 cycles, so
     lead <= (2,150 - 16) / 1.465 = 1,456 samples.
 
 In a burst the first prefix sample of the next symbol waits for room in the
-32-entry FIFO. That adds no latency in the window, since 1,456 samples less
-the 32 that the FIFO holds is 2,086 cycles, below the data latency. The reset
-value of the lead is 1,448 samples. Runs at both ends of the window (1,440
+32-entry FIFO. Near the top of the window the first prefix sample of a
+symbol can wait for room as well, and such a wait counts in the latency. The
+reset value of the lead is 1,448 samples. Runs at both ends of the window (1,440
 and 1,456 samples) send every symbol on time with the measured latency,
 the upper one with grants that arrive exactly 2,150 cycles before their
 transmit count.
@@ -589,7 +590,9 @@ written reason from a report, a review or a failing test, and a review of
 its own in the design review table. The repair of seven faults in symbol
 pacing, the output path, the counter load and the write buffers (design
 review S7) is such a change, in commits ca316e3 and 3c2a4bb, on the same
-outline. It stays bit-exact with the reference
+outline, and so is the mending of a lost sample reset and of the latency
+field, with the parser's clock gate enable split for timing (design review
+S8, commits 07355e5 and 869773c). Each stays bit-exact with the reference
 model and keeps the throughput and the latency bound. Only the rounding
 change of section 8 is a patch, applied by make to a copy of the RTL, with
 its own sign-off configuration.
