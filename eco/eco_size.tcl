@@ -218,30 +218,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A clock leaf that the revision's route took far round is routed again. In
-# run V19 the leaf that took the four new registers got 906 um of wire for
-# the 87 um that the base gave it, and its clock pins read 0.39 ns of slew at
-# ss and 253 ps at tt. A leaf with a register's clock pin over 0.25 ns at ss
-# goes, since the limit of 150 ps at tt reads about 0.23 ns at ss.
-set detours 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [$master getName]] && ![$master isBlock]} {
-            set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
-        }
-    }
-    if {$worst > 0.25} {
-        puts [format "ECO sizing: clock net %s routed again, %.3f ns of slew at ss" [$net getName] $worst]
-        lappend touched $net
-        incr detours
-    }
-}
-
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
@@ -258,7 +234,6 @@ set file [open build/flow/${to}.txt w]
 puts $file [format "%-24s %6d" "Cells resized" $resized]
 puts $file [format "%-24s %6d" "Cells moved" $moved]
 puts $file [format "%-24s %6d" "Nets rerouted" [llength $touched]]
-puts $file [format "%-24s %6d" "Clock detours rerouted" $detours]
 close $file
 
 # The nets are routed in a session of their own (flow/route_eco.tcl)
