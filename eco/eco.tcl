@@ -273,75 +273,6 @@ while {[llength $queue]} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock leaves, reset and scan
-# ----------------------------------------------------------------------------
-
-# A new register joins the nearest output register's clock leaf while the
-# leaf stays within the tree builder's cluster of 20 sinks, takes its reset
-# and scan enable, and enters the chain just ahead of it
-set cluster_size 20
-foreach flop $new_flops {
-    set best ""
-    set ranked [lsort -integer -index 0 [lmap inst $outputs {list [distance $inst $flop] $inst}]]
-    foreach pair $ranked {
-        set inst [lindex $pair 1]
-        set leaf [[$inst findITerm CLK] getNet]
-        if {[$inst findITerm SCD] ne "NULL" && [sinks $leaf] < $cluster_size
-                && ([$flop findITerm RESET_B] eq "NULL" || [$inst findITerm RESET_B] ne "NULL")} {
-            set best $inst
-            break
-        }
-    }
-    if {$best eq ""} {
-        error "ECO: no output register with room on its clock leaf for [$flop getName]"
-    }
-
-    set leaf [[$best findITerm CLK] getNet]
-    [$flop findITerm CLK] connect $leaf
-    dict set touched [$leaf getName] 1
-    foreach pin {RESET_B SET_B SCE} {
-        if {[$flop findITerm $pin] ne "NULL"} {
-            set net [[$best findITerm $pin] getNet]
-            [$flop findITerm $pin] connect $net
-            dict set touched [$net getName] 1
-        }
-    }
-
-    set chain_net [[$best findITerm SCD] getNet]
-    [$best findITerm SCD] disconnect
-    [$flop findITerm SCD] connect $chain_net
-    [$best findITerm SCD] connect [output_net [$flop getName] Q]
-    dict set touched [$chain_net getName] 1
-    puts "ECO: [$flop getName] on [$leaf getName] ([sinks $leaf] sinks), chain ahead of [$best getName]"
-}
-
-# ----------------------------------------------------------------------------
-# Connection check
-# ----------------------------------------------------------------------------
-
-# Every signal pin of a new cell is on a net with exactly one driver
-foreach inst $created {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            error "ECO: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
-        }
-        set drivers [llength [$net getBTerms]]
-        foreach other [$net getITerms] {
-            if {[$other getIoType] eq "OUTPUT"} {
-                incr drivers
-            }
-        }
-        if {$drivers != 1} {
-            error "ECO: net [$net getName] has $drivers drivers"
-        }
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -427,6 +358,105 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Clock leaves, reset and scan
+# ----------------------------------------------------------------------------
+
+# A new register, once placed, joins the leaf of the pre-equalizer's clock
+# whose buffer lies nearest, among the leaves within the tree builder's
+# cluster of 20 sinks and without the product registers' late buffers. It
+# takes the nearest output register's reset and scan enable and enters the
+# chain just ahead of it. Joined to that register's own leaf in run V19, the
+# new registers 30 to 60 um west of it had the leaf routed round 906 um of
+# wire, and their clock pins read 253 ps of slew at tt.
+set cluster_size 20
+set leaves {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {![string match u_pre_eq/* [$inst getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16" && ![string match *skew* [$buffer getName]]} {
+        dict set leaves [[$clock_pin getNet] getName] $buffer
+    }
+}
+foreach flop $new_flops {
+    set best ""
+    set ranked [lsort -integer -index 0 [lmap inst $outputs {list [distance $inst $flop] $inst}]]
+    foreach pair $ranked {
+        set inst [lindex $pair 1]
+        if {[$inst findITerm SCD] ne "NULL"
+                && ([$flop findITerm RESET_B] eq "NULL" || [$inst findITerm RESET_B] ne "NULL")} {
+            set best $inst
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "ECO: no output register with a scan input for [$flop getName]"
+    }
+
+    set leaf ""
+    set nearest ""
+    dict for {name buffer} $leaves {
+        set net [$block findNet $name]
+        set reach [distance $buffer $flop]
+        if {[sinks $net] < $cluster_size && ($nearest eq "" || $reach < $nearest)} {
+            set leaf    $net
+            set nearest $reach
+        }
+    }
+    if {$leaf eq ""} {
+        error "ECO: no leaf with room for [$flop getName]"
+    }
+    [$flop findITerm CLK] connect $leaf
+    dict set touched [$leaf getName] 1
+    foreach pin {RESET_B SET_B SCE} {
+        if {[$flop findITerm $pin] ne "NULL"} {
+            set net [[$best findITerm $pin] getNet]
+            [$flop findITerm $pin] connect $net
+            dict set touched [$net getName] 1
+        }
+    }
+
+    set chain_net [[$best findITerm SCD] getNet]
+    [$best findITerm SCD] disconnect
+    [$flop findITerm SCD] connect $chain_net
+    [$best findITerm SCD] connect [output_net [$flop getName] Q]
+    dict set touched [$chain_net getName] 1
+    puts [format "ECO: %s on %s (%d sinks, buffer %.1f um away), chain ahead of %s" [$flop getName] [$leaf getName] [sinks $leaf] [expr {double($nearest) / $dbu}] [$best getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Connection check
+# ----------------------------------------------------------------------------
+
+# Every signal pin of a new cell is on a net with exactly one driver
+foreach inst $created {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "ECO: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+        set drivers [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} {
+                incr drivers
+            }
+        }
+        if {$drivers != 1} {
+            error "ECO: net [$net getName] has $drivers drivers"
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
