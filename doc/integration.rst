@@ -43,16 +43,16 @@ is set. With their borrow and carry chains the change adds at most 200 cells
 beside the coefficient macros in the west third of the block, and it may move
 at most 300 of the base's cells. After its route, the revision's cells and
 the base cells that drive their nets are sized on the route's extracted
-parasitics. The four flip-flops join existing leaves of the pre-equalizer's
-gated clock.
+parasitics, in two rounds. Each of the four flip-flops joins the existing
+leaf of the pre-equalizer's gated clock whose buffer lies nearest to it.
 
 Neither revision is signed off, in release 1.0 or since. Both are routed
 on a global route that still overflows, and their routes keep the
 router's last violations. Their open sign-off items are listed in
 signoff/pending, so their views serve the chip's floorplan and early timing
-only. Hold of the block itself is met at every corner. Setup misses at the
-slow corner on the parser's clock gate enable from sts_ready (signoff/pending,
-row slack).
+only. Setup and hold of the block itself are met at every corner, and so is
+the clock pin slew. Pins of the IFFT's twiddle ROM nets are over the slew
+limit (signoff/pending, row electrical).
 
 The two revisions have the same ports, pins, pin order, outline, clock tree
 and power grid. The rounding revision's sign-off checks its ports, pins, pin

@@ -898,3 +898,63 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 198
      - 66,228
      - v19_misses.rst
+   * - X30
+     - 3cc9072 (dropped)
+     - clock tree stage on V19's detailed placement with copies of a far group's leaf buffer after repair, at four threads: hold -1.140 ns at ss (copy below a balance pad), -0.656 ns with the pads copied
+     - -0.080 (placement)
+     - -0.19
+     - -0.656
+     - not run
+     - n/a
+     - n/a
+     - v20_layout.rst
+   * - X31
+     - 3cc9072
+     - clock tree stage on V19's detailed placement with repair legalized round the clock cells and sinks, at four threads: no register moved over 50 um (16 before)
+     - -0.018 (placement)
+     - n/a
+     - +0.051
+     - not run
+     - n/a
+     - n/a
+     - v20_layout.rst
+   * - X32
+     - e141ee1
+     - a second sizing round on V19's rounding revision, its reroute and extraction at two threads: borrow chain passes, worst revision path +0.11 ns
+     - -0.38 (extraction, base path to the parser's gate)
+     - n/a
+     - n/a
+     - 379
+     - n/a
+     - n/a
+     - v20_layout.rst
+   * - X33
+     - e141ee1 (dropped)
+     - the revision's clock leaves over 0.25 ns at ss routed again after sizing, on V19's revision at two threads: leaf 15 took the same path (0.395 ns)
+     - -0.38 (extraction)
+     - n/a
+     - n/a
+     - 379
+     - n/a
+     - n/a
+     - v20_layout.rst
+   * - X34
+     - b40f024
+     - the ECO on V19's base with each new register on the nearest leaf buffer's leaf after placement, and its route, at three threads: leaves 16 and 17 routed within 39 x 30 um, 678 router violations
+     - n/a
+     - n/a
+     - n/a
+     - 379
+     - n/a
+     - n/a
+     - v20_layout.rst
+   * - V20
+     - b40f024
+     - make signoff at eleven threads in a fresh clone from an empty folder: first try of 3cc9072 stopped in the global route stage (DPL-0033, returned registers one row off), continued from the clock tree stage at 60bc453, ECO made again at b40f024; base SIGNOFF OPEN on the routing, antenna, DRC, LVS and electrical rows, setup and clock pin slew met; rounding revision made on it
+     - +0.204 (sign-off)
+     - 0.0
+     - +0.054 (sign-off)
+     - 186
+     - 130
+     - 66,063
+     - v20_layout.rst

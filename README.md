@@ -9,117 +9,119 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Routed layout, run V19](runs/routed.png)
+![Routed layout, run V20](runs/routed.png)
 
-The block is not signed off. Its RTL was repaired after the freeze (seven
-faults in symbol pacing, the output path, the counter load and the write
-buffers, design review S7). Run V19 laid out the repaired base again
-(`make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=12` of commit a4b862a) and
-made the rounding revision on it. The base's sign-off run ends SIGNOFF
-OPEN: every miss stands in signoff/pending with its figure and cause. The
-two misses that the repair's first layout (run V18) added are smaller but
-still open: setup misses by 0.378 ns at ss on the parser's clock gate
-enable from sts_ready, and 9 clock pins of one IFFT leaf beside the
-keep-out reach 162.9 ps of slew at tt against 150 ps. The global route
-still overflows. The rounding revision also ends SIGNOFF OPEN: its new
-sizing stage took its setup miss from 5.019 ns (V18) to 1.023 ns, on the
-half and sticky registers, whose clock pins also reach 253.4 ps. The
-views serve the chip's floorplan and early timing, not its sign-off. Release 1.0 (tag v1.0) is the build of run V1.
+The block is not signed off. Its RTL was changed twice after the freeze:
+the repair of seven faults in symbol pacing, the output path, the counter
+load and the write buffers (design review S7), and the mending of a lost
+sample reset and of the SYMBOL_REPORT latency field, with the parser's
+clock gate enable split for timing (design review S8). Run V20 laid out
+the base again (`make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=11` of commit
+b40f024) and made the rounding revision on it. Setup at every corner and
+the clock pin slew limit are met in both revisions. Both sign-off runs end
+SIGNOFF OPEN on the rows of signoff/pending alone: the global route still
+overflows, the route keeps router, DRC, LVS and antenna violations, and
+pins of the IFFT's twiddle ROM nets are over the slew limit. The views
+serve the chip's floorplan and early timing, not its sign-off. Release 1.0
+(tag v1.0) is the build of run V1.
 
 ## Targets
 
-The table gives each target of the specification against run V19 and its
-rounding revision. Runs are listed in runs/runs.rst, the repair and run
-V18 are recorded in runs/v18_fault_repair.rst, and the mending of V18's
-misses and run V19 in runs/v19_misses.rst. The figures come from commit
-a4b862a, whose flow files are those of the present commit.
+The table gives each target of the specification against run V20 and its
+rounding revision. Runs are listed in runs/runs.rst, and the layout of
+design review S8 with the mending of run V19's misses is recorded in
+runs/v20_layout.rst. The figures come from commit b40f024, whose flow and
+RTL files are those of the present commit.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
 | Throughput, symbol_cycles | at most 1,024 | 1,024 | 1,024 | met |
-| Latency, latency_cycles | at most 2,150 | 2,085 | 2,085 | met |
-| Bench runs | all pass | 11 of 11 on RTL and 22 of 22 gate-level; the six fault runs of the second bench pass on RTL only | 11 of 11 on RTL, 22 of 22 gate-level | met |
-| Coverage | 90% lines and branches | 96.5% lines, 93.7% branches | 96.5% lines, 93.7% branches | met |
+| Latency, latency_cycles | at most 2,150 | 2,088 (run workload), 2,098 at most over the runs | 2,088 | met |
+| Bench runs | all pass | 12 of 12 on RTL and 24 of 24 gate-level; the six fault runs of the second bench pass on RTL only | 12 of 12 on RTL, 24 of 24 gate-level | met |
+| Coverage | 90% lines and branches | 96.6% lines, 93.9% branches | 96.7% lines, 93.9% branches | met |
 | Mutants | 26 of 30 ('all'), 14 of 20 (control) | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | met |
-| Cells | about 40,000, planned 80,000 in the limits | 55,075 synthesized, 51,670 logic cells | 55,324 synthesized, 51,925 logic cells | met (size check) |
+| Cells | about 40,000, planned 80,000 in the limits | 55,027 synthesized, 51,623 logic cells | 55,262 synthesized, 51,861 logic cells | met (size check) |
 | Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
-| Utilization | 46% at RTL freeze | 46.0% placed with the scan twins | the base's | met (floorplan check) |
-| Global-route overflow | zero | 379 edges with the clock trees | the base's route | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 862 router markers, 198 DRC markers, 17 shorts and one wire on a macro's inner met2, 686 antenna nets | 514 router markers, 119 DRC markers, 15 shorts, 690 antenna nets | open |
-| Setup at ss 1.60 V 100 C | met | -0.378 ns (func, sts_ready to the parser's clock gate), +0.956 ns (shift) | -1.023 ns (func, product_qi[1] to the half register sum_im_half, 3 endpoints), +0.866 ns (shift) | open |
-| Hold at ss, tt and ff | met | +0.264, +0.119, +0.049 ns | +0.260, +0.117, +0.049 ns | met |
-| Slew and capacitance | Liberty and SDC limits | 106 pins over slew at ss, 19 at tt, none at ff, none over capacitance | 139 pins over slew at ss, 19 at tt, none at ff, none over capacitance | open |
-| Clock pin slew | 150 ps at tt | 162.9 ps on 9 pins | 253.4 ps on 25 pins, the four added registers among them | open |
-| SRAM capture lateness | at most 0.10 ns | 0.037 ns at the worst corner, extracted | clock tree frozen equal to the base | met |
-| Static IR drop | 3% per rail | 0.97% (17.4 mV) at 149.3 mW | 0.97% at 149.5 mW | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +8.06 ns, 54.7%, every leaf | +2.29 ns, 56.5%, every leaf, after the change has used it | met on the base, not in the revision |
-| Rounding revision | 200 cells added, 300 moved | | 199 added, 12 moved; 100 sized on the route | met |
+| Utilization | 46% at RTL freeze | 50.4% placed by the floorplan check (43% to 60% allowed) | the base's | met (floorplan check) |
+| Global-route overflow | zero | 186 edges with the clock trees | the base's route | open, three attempts missed |
+| Routing, DRC, LVS, antennas | clean | 455 router markers, 130 DRC markers, 13 shorts, 660 antenna nets | 385 router markers, 98 DRC markers, 6 shorts, 671 antenna nets | open |
+| Setup at ss 1.60 V 100 C | met | +0.204 ns (func), +2.870 ns (shift) | +0.120 ns (func, product_qi[0] to the half register sum_im_half), +2.871 ns (shift) | met |
+| Hold at ss, tt and ff | met | +0.281, +0.107, +0.054 ns | +0.271, +0.101, +0.052 ns | met |
+| Slew and capacitance | Liberty and SDC limits | 148 pins over slew at ss, 40 at tt, 15 at ff, one over capacitance | 151 pins over slew at ss, 40 at tt, 15 at ff, one over capacitance | open |
+| Clock pin slew | 150 ps at tt | 129.5 ps | 129.5 ps, the four added registers below it | met |
+| SRAM capture lateness | at most 0.10 ns | within the limit at three corners, extracted | clock tree frozen equal to the base | met |
+| Static IR drop | 3% per rail | 0.97% (17.4 mV) at 148.5 mW | 0.97% at 148.7 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +7.99 ns, 57.5%, every leaf | +1.01 ns, 59.7%, every leaf, after the change has used it | met on the base, not in the revision |
+| Rounding revision | 200 cells added, 300 moved | | 199 added, 12 of the base's moved and 15 resized | met |
 
 ## Status
 
 The RTL was frozen with the content of commit dd76ba7 (specification 9.1)
-on an outline of 2,514.36 x 1,797.92 um, and changed once after the freeze
-by the repair of design review S7 (commits ca316e3 and 3c2a4bb). Each of
+on an outline of 2,514.36 x 1,797.92 um, and changed twice after the
+freeze. The first change is the repair of design review S7 (commits
+ca316e3 and 3c2a4bb). Each of
 the seven faults has a bench run that fails on the RTL before the repair
 and passes after it (run F1); they form a second bench in the sign-off
 configurations, because design.json holds twelve runs at most, so the
 sign-off command runs them for coverage and mutants but not on the
 netlists. The COUNT_SET crossing fault is shown by `make count_crossing`,
 which forces a mixed Gray count inside the design. A review of the change
-(run F2) raised the output-buffer hold from 512 to 640 samples left.
+(run F2) raised the output-buffer hold from 512 to 640 samples left. The
+second change (design review S8, commits 07355e5 and 869773c) mends a
+sample reset that fell in the walker's RESET_DONE step and was lost, and a
+SYMBOL_REPORT latency 3 cycles short. The bench run sample_reset_pair and
+`make symbol_latency` fail on the RTL before it and pass after it. The same
+change ORs ctl_valid and the status queue's busy term inside the parser's
+clock gate module, for setup, without a change of function.
 
-Closed in run V19: the specification, the reference model and its cases,
+Closed in run V20: the specification, the reference model and its cases,
 the RTL, the self-checking testbench, coverage, mutants, the gating-rule
 check, equivalence of the final netlist to the synthesized one and to the
-RTL, gate-level simulation, crossings, hold in both modes at every corner,
-setup in shift mode, setup from ctl_valid and ctl_data, every port with its own
-buffer, capacitance, the power grid and its static IR drop, the four-state
-reset check, the scan shift through all nine chains, the floorplan check,
-the clock report at three corners on extracted parasitics and the room for
-the rounding change. The equivalence of the netlist to the RTL rests on 20,000
-random cycles for the twiddle products (679 of 32,365 compare points),
-which its prover did not settle.
+RTL, gate-level simulation, crossings, setup and hold in both modes at
+every corner, every port with its own buffer, the clock pin slew, the power
+grid and its static IR drop, the four-state reset check, the scan shift
+through all nine chains, the floorplan check, the clock report at three
+corners on extracted parasitics and the room for the rounding change. The
+equivalence of the netlist to the RTL rests on 20,000 random cycles for the
+twiddle products (671 of 32,380 compare points), which its prover did not
+settle.
 
 Open, each on a row of signoff/pending with its figure and cause:
 
 | Row | Figure (base) | Cause |
 |---|---|---|
-| slack | setup -0.378 ns on 1 endpoint | the parser's clock gate is clocked 2.48 ns before the register that the port budgets count from, so the enable from sts_ready through the status queue's read logic has 3.28 ns; sizing does not reach it, and clocking the gate later would cost hold at 42 of the parser's inputs |
-| clocks | 162.9 ps on 9 pins | one leaf of the IFFT's 64-word line beside the keep-out, built as a column 260 um tall, whose split found no place for its copy |
-| global_route_overflow | 379 edges (256 in run V17, not kept) | the 60 um channel between u_obuf_ram1 and u_obuf_ram3 and the parser's pocket under the control pins |
-| routing | 862 markers, 86 shorts | ten router passes on the overflowing global route: the output FIFO and the 64-word line beside the keep-out, the parser's pocket, the turned macros' pin edges |
-| drc | 198 markers | the same |
-| lvs | 17 shorts, one wire on a macro's inner met2 | the same, and a global-route path across u_obuf_ram3 |
-| antenna | 686 nets | no diode repair on a route that keeps violations |
-| electrical | 106 pins over slew at ss, 19 at tt | the twiddle ROM nets in its routing hotspot; no buffers after the route |
+| global_route_overflow | 186 edges | the parser's pocket under the control pins and the macros' pin edges; three attempts missed |
+| routing | 455 markers, 20 shorts | ten router passes on the overflowing global route: the status queue's cells in the parser's pocket, the keep-out's west edge, the macros' pin edges |
+| drc | 130 markers | the same |
+| lvs | 13 shorts | the status queue's nets in the parser's pocket |
+| antenna | 660 nets | no diode repair on a route that keeps violations |
+| electrical | 148 pins over slew at ss, 40 at tt, 15 at ff, one over capacitance | the twiddle ROM nets in its routing hotspot; no buffers after the route |
 
-Faults and weaknesses found and not mended (runs/v18_fault_repair.rst):
-a sample reset that reaches the walker in the cycle in which it queues a
-RESET_DONE that a FLUSH follows is neither reported nor flushed; the
-SYMBOL_REPORT latency field reads 3 cycles less than the latency it
-defines; a third OUTPUT_DROP event that meets a busy crossing and a
-pending one is lost without a LOST count; the review's case of
-single-symbol grants in one burst has no bench run. In the flow, the
-global route stage's return of a resized clock cell keeps the orientation
-that the legalizer gave it, the fault that a4b862a mended in the repair
-passes; V19's power check finds no cell so placed, and the stage was not
-run again.
+Faults and weaknesses found and not mended: the SYMBOL_REPORT latency is
+counted in 16 bits before it saturates, so an interval of 66,562 to 69,631
+cycles, possible only after a COUNT_SET that moves the counter back by
+some 45,000 samples during a burst, reads below 4,095 (design review S8);
+a third OUTPUT_DROP event that meets a busy crossing and a pending one is
+lost without a LOST count (runs/v18_fault_repair.rst); the review's case of
+single-symbol grants in one burst has no bench run. The six fault runs of
+the second bench are not simulated on the netlists, because design.json
+holds twelve runs at most. The electrical row is worse than run V19's
+(106, 19 and no pins over slew at ss, tt and ff), on the same twiddle ROM
+nets, and hold at tt is 12 ps lower (+0.107 ns); no change was tried for
+either.
 
-The rounding revision (eco/) was made again on the base of run V19: 199
-cells added and 329 nets routed again, then its cells and the base cells
-that drive their nets sized on the route's extraction (100 cells, 12 of
-the base's moved) and 178 nets routed again. Its netlist is proved equal
-to the patched RTL's, its frozen comparison against the base passes (6 of
-6), and its benches, coverage and mutants pass. Its sign-off run ends
-SIGNOFF OPEN. Setup misses by 1.023 ns at ss on 3 endpoints, the half and
-sticky registers behind the 16-stage borrow chain of the rounding: the
-sizing brought every path from -5.139 ns to -0.385 ns or better on the
-route's parasitics, and the reroute of the sized nets gave some of them
-long wires again (a21oi_1 cells on 40 fF). The four added registers join existing leaves
-of the pre-equalizer's clock, and their clock pins read up to 253.4 ps
-at tt. `make eco_checks` fails on the room at the output stage (+2.29 ns
-against 3 ns, recorded and not judged on the revision) and on the slack
-at the changed registers (-1.023 ns).
+The rounding revision (eco/) was made again on the base of run V20: 199
+cells added and 334 nets routed again, its four new registers on the
+leaves whose buffers lie nearest, then its cells and the base cells that
+drive their nets sized in two rounds on the route's extraction (85 and 6
+cells) with the changed nets routed again after each. Its netlist is proved
+equal to the patched RTL's, its frozen comparison against the base passes
+(6 of 6: ports, pins, pin order, outline and clock tree), and its benches,
+coverage and mutants pass. Its sign-off run ends SIGNOFF OPEN on the same
+rows as the base's, with setup (+0.120 ns at ss, the half register) and
+the clock pin slew met. `make eco_checks` passes: slack at the changed
+registers +0.120 ns, and the room at the output stage after the change
+(+1.01 ns against 3 ns) is recorded, not judged on the revision.
 
 The flow's history is in runs/runs.rst. Since commit ff1a22f the route
 repair and the rounding ECO route their changed nets in OpenROAD sessions
@@ -128,7 +130,10 @@ on the repaired route's own extraction, and since commit 7e3c752 the
 detailed route runs ten router passes. Since commit e474c08 each input
 port's buffer stands at its pin, the clock tree's cells keep their places
 after CTS, and the rounding ECO sizes its cells on its route's extraction.
-Standing u_obuf_ram1 in the kit's orientation halved the overflow in runs
+Since commit 3cc9072 the clock tree stage's repair is legalized round the
+clock cells and sinks, and since commit b40f024 the rounding ECO's new
+registers join the leaf whose buffer lies nearest once they are placed,
+and its cells are sized in two rounds. Standing u_obuf_ram1 in the kit's orientation halved the overflow in runs
 X20 and V17 but moved the IFFT's 64-word delay line to the east edge
 (runs/v16_clean_build.rst), and density limits moved the overflow
 elsewhere (runs/x20_obuf_orientation.rst).
