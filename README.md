@@ -166,7 +166,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
 | `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (3 hours 29 minutes in run V16 at eight threads, 3 hours 17 minutes in run V18 at twelve; the setting stays until the global route closes) |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
-| `make eco_synth`, `make eco_route`, `make eco_size` | synthesis of the revision, the layout ECO on build/flow/final.odb with its route, and the sizing of its cells on that route's extracted parasitics with the changed nets routed again |
+| `make eco_synth`, `make eco_route`, `make eco_size` | synthesis of the revision, the layout ECO on build/flow/final.odb with its route, and the sizing of its cells on that route's extracted parasitics with the changed nets routed again, in two rounds |
 | `make eco`, `make eco_views`, `make eco_gds` | the revision's final database build/eco/final.odb, its views and GDS |
 | `make eco_checks` | reset and scan simulations, floorplan check, slack at the changed registers and the room before and after, on the revision |
 | `signoff run signoff/urchin_otx_eco.toml` | the revision's sign-off run, with its frozen comparison against the base |
