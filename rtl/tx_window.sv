@@ -321,6 +321,25 @@ module tx_window #(
         end
     end
 
+    // The count is 16 bits, so a symbol held at the FIFO head past a
+    // COUNT_SET that moves the counter back would wrap its age. Each half
+    // notes once its age passes 4,095 cycles, the field's limit.
+    logic [1:0] half_aged;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_aged <= 2'b00;
+        end else begin
+            for (int half = 0; half < 2; half++) begin
+                if (accept && (write_half == half[0])) begin
+                    half_aged[half] <= 1'b0;
+                end else if ((now - half_stamp[half]) >= 16'd4096) begin
+                    half_aged[half] <= 1'b1;
+                end
+            end
+        end
+    end
+
     always_ff @(posedge gated_clk) begin
         if (accept) begin
             half_start[write_half]   <= queue_start[queue_read_pointer];
@@ -739,6 +758,7 @@ module tx_window #(
     logic [15:0] report_elapsed;
     logic [11:0] report_cycles;
     logic [3:0]  report_start;
+    logic        report_aged;
     logic [16:0] report_latency;
     logic [11:0] latency_field;
     logic        drop_pending;
@@ -773,12 +793,13 @@ module tx_window #(
 
     always_ff @(posedge gated_clk) begin
         report_elapsed <= now - half_stamp[report_half];
+        report_aged    <= half_aged[report_half];
         report_cycles  <= half_cycles[report_half];
         report_start   <= fifo_start[3:0];
     end
 
     assign report_latency = {1'b0, report_elapsed} + {5'd0, report_cycles} + 17'd2;
-    assign latency_field  = (report_latency[16:12] != 5'd0) ? 12'd4095 : report_latency[11:0];
+    assign latency_field  = (report_aged || (report_latency[16:12] != 5'd0)) ? 12'd4095 : report_latency[11:0];
 
     always_ff @(posedge gated_clk) begin
         if (report_valid) begin
