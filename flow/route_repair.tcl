@@ -450,6 +450,110 @@ foreach record $leaf_copies {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Global route of the changed nets
+# ----------------------------------------------------------------------------
+
+# The gcells of the twiddle ROMs are nearly full, and the incremental global
+# route took 25 of their nets, whose cells had been sized up, round them. In
+# run V20 a net with pins 99 um apart got a guide 650 um round and 1,407 um
+# of wire, and its pins 2.94 ns of slew at ss. A resized cell on a net whose
+# guide reaches more than 100 um beyond its pins goes back to its old size,
+# place and orientation, and keeps its wires. The route is then made again,
+# for a few rounds.
+proc pin_box {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] == 0} {
+        return {}
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc guide_excess {net} {
+    set pins [pin_box $net]
+    set guides [$net getGuides]
+    if {$pins eq {} || [llength $guides] == 0} {
+        return 0
+    }
+    lassign $pins x0 y0 x1 y1
+    set gx0 $x0
+    set gy0 $y0
+    set gx1 $x1
+    set gy1 $y1
+    foreach guide $guides {
+        set box [$guide getBox]
+        set gx0 [expr {min($gx0, [$box xMin])}]
+        set gy0 [expr {min($gy0, [$box yMin])}]
+        set gx1 [expr {max($gx1, [$box xMax])}]
+        set gy1 [expr {max($gy1, [$box yMax])}]
+    }
+    expr {max($x0 - $gx0, $y0 - $gy0, $gx1 - $x1, $gy1 - $y1)}
+}
+
+set detour_limit  [expr {100 * [$block getDefUnits]}]
+set detour_rounds 3
+set detour_count  0
+for {set round 1} {1} {incr round} {
+    global_route -end_incremental -allow_congestion
+    set detoured [dict create]
+    set detoured_nets 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name] || ![changed $inst]
+                || [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+                    && [guide_excess $net] > $detour_limit} {
+                dict set detoured $name 1
+                incr detoured_nets
+            }
+        }
+    }
+    puts "Detour round $round: [dict size $detoured] resized cells on $detoured_nets nets whose guide leaves their pins by over 100 um"
+    if {[dict size $detoured] == 0 || $round > $detour_rounds} {
+        break
+    }
+    global_route -start_incremental
+    foreach name [dict keys $detoured] {
+        set inst [$block findInst $name]
+        lassign [dict get $start $name] master x y
+        replace_cell [get_cells [$inst getName]] $master
+        $inst setOrient [dict get $start_orient $name]
+        $inst setLocation $x $y
+        incr detour_count
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {500 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+set detour_line [figures "Detours"]
+puts "Resized cells returned for detours: $detour_count"
+
+# ----------------------------------------------------------------------------
 # Route of the changed nets
 # ----------------------------------------------------------------------------
 
@@ -485,8 +589,6 @@ foreach net $touched {
 }
 puts "Repair: $changed_cells cells new, resized or moved, [llength $touched] nets routed again"
 
-global_route -end_incremental -allow_congestion
-
 # Fill may abut the tie cells, whose padding holds only for the legalizer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement -prefix FILL_ {
@@ -504,7 +606,8 @@ close $file
 close [open build/flow/${stage}_cleared.txt w]
 
 set file [open build/flow/reports/$stage.txt w]
-foreach line [list $before $repaired $returned_line \
+foreach line [list $before $repaired $returned_line $detour_line \
+        [format "%-14s %d" "Detours" $detour_count] \
         [format "%-14s %d" "Changed cells" $changed_cells] \
         [format "%-14s %d" "Routed again" [llength $touched]]] {
     puts $file $line
