@@ -471,6 +471,10 @@ foreach inst $created {
     }
 }
 
+# The wires go after the global route, which took nets round full gcells
+# when they went first (run V20)
+global_route -end_incremental -allow_congestion
+
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -483,8 +487,6 @@ foreach name [dict keys $touched] {
     }
     incr rerouted
 }
-
-global_route -end_incremental -allow_congestion
 
 proc place_fill {} {
     filler_placement -prefix FILL_ {

@@ -218,6 +218,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The wires go after the global route, which took nets round full gcells
+# when they went first (run V20)
+global_route -end_incremental -allow_congestion
+
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
@@ -225,7 +229,6 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -allow_congestion
 
 puts [format "ECO sizing: %d cells resized, %d moved, %d fill cells taken out, %d nets routed again" \
     $resized $moved $removed [llength $touched]]

@@ -453,14 +453,13 @@ check_placement -verbose
 # Global route of the changed nets
 # ----------------------------------------------------------------------------
 
-# The gcells of the twiddle ROMs are nearly full, and the incremental global
-# route took 25 of their nets, whose cells had been sized up, round them. In
-# run V20 a net with pins 99 um apart got a guide 650 um round and 1,407 um
-# of wire, and its pins 2.94 ns of slew at ss. A resized cell on a net whose
-# guide reaches more than 100 um beyond its pins goes back to its old size,
-# place and orientation, and keeps its wires. The route is then made again,
-# for a few rounds.
-proc pin_box {net} {
+# The changed nets keep their wires until their global route is made. With
+# the wires taken out first, the incremental route of run V20 took 25 nets
+# of the twiddle ROMs round full gcells: one net with pins 99 um apart got a
+# guide 650 um round, 1,407 um of wire and 2.94 ns of slew at ss. The nets
+# of resized cells whose guide now reaches over 100 um further beyond their
+# pins than before are counted in the report.
+proc guide_excess {net} {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -470,88 +469,54 @@ proc pin_box {net} {
             lappend ys $y
         }
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    if {[llength $xs] == 0} {
-        return {}
-    }
-    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
-}
-
-proc guide_excess {net} {
-    set pins [pin_box $net]
     set guides [$net getGuides]
-    if {$pins eq {} || [llength $guides] == 0} {
+    if {[llength $xs] == 0 || [llength $guides] == 0} {
         return 0
     }
-    lassign $pins x0 y0 x1 y1
-    set gx0 $x0
-    set gy0 $y0
-    set gx1 $x1
-    set gy1 $y1
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set excess 0
     foreach guide $guides {
         set box [$guide getBox]
-        set gx0 [expr {min($gx0, [$box xMin])}]
-        set gy0 [expr {min($gy0, [$box yMin])}]
-        set gx1 [expr {max($gx1, [$box xMax])}]
-        set gy1 [expr {max($gy1, [$box yMax])}]
+        set excess [expr {max($excess, $x0 - [$box xMin], $y0 - [$box yMin], [$box xMax] - $x1, [$box yMax] - $y1)}]
     }
-    expr {max($x0 - $gx0, $y0 - $gy0, $gx1 - $x1, $gy1 - $y1)}
+    return $excess
 }
 
-set detour_limit  [expr {100 * [$block getDefUnits]}]
-set detour_rounds 3
-set detour_count  0
-for {set round 1} {1} {incr round} {
-    global_route -end_incremental -allow_congestion
-    set detoured [dict create]
-    set detoured_nets 0
-    foreach inst [$block getInsts] {
+proc resized_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $start $name] || ![changed $inst]
-                || [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+        if {![dict exists $::start $name] || [lindex [dict get $::start $name] 0] eq [[$inst getMaster] getName]} {
             continue
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
-                    && [guide_excess $net] > $detour_limit} {
-                dict set detoured $name 1
-                incr detoured_nets
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                lappend nets $net
             }
         }
     }
-    puts "Detour round $round: [dict size $detoured] resized cells on $detoured_nets nets whose guide leaves their pins by over 100 um"
-    if {[dict size $detoured] == 0 || $round > $detour_rounds} {
-        break
-    }
-    global_route -start_incremental
-    foreach name [dict keys $detoured] {
-        set inst [$block findInst $name]
-        lassign [dict get $start $name] master x y
-        replace_cell [get_cells [$inst getName]] $master
-        $inst setOrient [dict get $start_orient $name]
-        $inst setLocation $x $y
-        incr detour_count
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {500 100}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    lsort -unique $nets
 }
-set detour_line [figures "Detours"]
-puts "Resized cells returned for detours: $detour_count"
+
+set start_excess [dict create]
+foreach net [resized_nets] {
+    dict set start_excess [$net getName] [guide_excess $net]
+}
+
+global_route -end_incremental -allow_congestion
+
+set detour_limit [expr {100 * [$block getDefUnits]}]
+set detours 0
+foreach net [resized_nets] {
+    if {[guide_excess $net] - [dict get $start_excess [$net getName]] > $detour_limit} {
+        incr detours
+    }
+}
+puts "Nets of resized cells routed round full gcells: $detours"
 
 # ----------------------------------------------------------------------------
 # Route of the changed nets
@@ -606,8 +571,8 @@ close $file
 close [open build/flow/${stage}_cleared.txt w]
 
 set file [open build/flow/reports/$stage.txt w]
-foreach line [list $before $repaired $returned_line $detour_line \
-        [format "%-14s %d" "Detours" $detour_count] \
+foreach line [list $before $repaired $returned_line \
+        [format "%-14s %d" "Detours" $detours] \
         [format "%-14s %d" "Changed cells" $changed_cells] \
         [format "%-14s %d" "Routed again" [llength $touched]]] {
     puts $file $line
