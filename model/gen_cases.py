@@ -487,6 +487,40 @@ def sample_reset_pair(run):
     run.end(last_sample(run, grant) + 300)
 
 
+def held_pair(run, profile, tx_count, back):
+    """Two symbols, the second released before a COUNT_SET moves the counter back."""
+    grant = run.at(tx_count - 1549).grant(profile, 0, 120, 2, tx_count)
+
+    # the second symbol is released about 126 samples before the load
+    load = tx_count - 250
+    run.at(load).write_reg(COUNT_SET, load - back)
+    return grant
+
+
+def latency_wrap(run):
+    setup(run)
+    run.write_reg(CONTROL, 1)
+    run.expect_reports()
+
+    # a count that stays far above 0 after every move back
+    run.write_reg(COUNT_SET, 400_000)
+
+    # The first symbol of each pair waits at the FIFO head for its count
+    # after the move, and the second one's first prefix sample waits behind
+    # it, so the second latency saturates
+    grant = held_pair(run, 1, 400_000 + 1700, 2500)
+
+    # Moves of about 45,000 samples hold the second symbol for just over
+    # 65,536 cycles, where a latency counted in 16 bits would read below
+    # 4,095. The single symbol puts the last pair's second symbol in the
+    # other buffer half.
+    grant = held_pair(run, 4, last_sample(run, grant) + 1700, 44_600)
+    tx_count = last_sample(run, grant) + 1700
+    grant = run.at(tx_count - 1549).grant(6, 0, 120, 1, tx_count)
+    grant = held_pair(run, 3, last_sample(run, grant) + 1700, 45_600)
+    run.end(last_sample(run, grant) + 300)
+
+
 RUNS = [
     ("workload", workload, 1),
     ("lead_low", lead_low, 2),
@@ -506,6 +540,7 @@ RUNS = [
     ("count_set_core_reset", count_set_core_reset, 13),
     ("count_set_sample_reset", count_set_sample_reset, 14),
     ("sample_reset_pair", sample_reset_pair, 15),
+    ("latency_wrap", latency_wrap, 16),
 ]
 
 

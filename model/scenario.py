@@ -33,6 +33,10 @@ FIFO_AHEAD = 48
 DISCARD_LIMIT = 60
 FLUSH_TAKEN = 6 * CYCLE
 
+# SYMBOL_REPORT latency in core cycles
+LATENCY_BOUND = 2150
+LATENCY_FULL = 4095
+
 # A sample reset reaches the walker 1 to 2 cycles after its pin falls, and the
 # walker starts to report a release 4 to 5 cycles after the pin rises. A reset
 # that falls within 2 cycles of the release before it therefore shares that
@@ -109,6 +113,7 @@ TX_IGNORE = 0x2
 TX_END = 0xF
 
 REPORT_END = 0x10
+REPORT_FULL = 0x20
 
 
 def signed32(value):
@@ -203,6 +208,9 @@ class Symbol:
         self.position = position
         self.fate = None
         self.release = None
+        self.space = grant.space
+        self.send_early = None
+        self.full_latency = False
 
 
 # ----------------------------------------------------------------------------
@@ -610,7 +618,9 @@ class Run:
                             reset["discard_bits"] = reset.get("discard_bits", 0) + grant.bits
                         continue
 
-                self.check_count_sets(symbol, exam_early, exam_late if late else None)
+                if not late:
+                    symbol.release = (release_early, release_late)
+                self.count_space(symbol, exam_early, exam_late if late else None)
 
                 if late:
                     symbol.fate = "late"
@@ -621,7 +631,6 @@ class Run:
                     walker_free = exam_late + 2
                     continue
 
-                symbol.release = (release_early, release_late)
                 buffered.append(symbol)
                 if scatter_free > release_early - SCATTER_MARGIN:
                     raise ScenarioError(f"{self.name}: scatter still busy at release of symbol {index} "
@@ -630,7 +639,7 @@ class Run:
                 exam_floor = release_early
                 walker_free = scatter_end
                 scatter_free = scatter_end
-                start_time = self.time_of(symbol.start, grant.space)
+                start_time = self.time_of(symbol.start, symbol.space)
 
                 # FLUSH counts only symbols of queued grants, so keep released ones out of it
                 if (reset is not None and reset["kind"] == "sample"
@@ -651,7 +660,7 @@ class Run:
                     # a symbol that continues a burst leaves its predecessor's
                     # tail unsent, and the FIFO runs empty at its start count
                     symbol.fate = "output_drop"
-                    if (previous is not None and previous.fate == "sent" and previous.grant.space == grant.space
+                    if (previous is not None and previous.fate == "sent" and previous.space == symbol.space
                             and signed32(symbol.start - previous.start) < previous.grant.span()):
                         previous.tail_cut = (symbol.start - 1) & MASK32
                         self.status(start_time - 1, start_time + 12, "sample", OUTPUT_DROP,
@@ -665,7 +674,7 @@ class Run:
                     continue
 
                 # discard behind a late drop
-                if (previous is not None and previous.fate == "output_drop" and previous.grant.space == grant.space
+                if (previous is not None and previous.fate == "output_drop" and previous.space == symbol.space
                         and previous.drop.late + DISCARD_LIMIT > start_time - MARGIN):
                     raise ScenarioError(f"{self.name}: symbol {index} of grant at {grant.tx_count} may meet "
                                         f"the discard of the symbol before it")
@@ -684,6 +693,7 @@ class Run:
                     scatter_free = resume_time + remaining / 64 * CYCLE + 16
                 else:
                     symbol.fate = "sent"
+                    self.report_latency(symbol, previous)
                 previous = symbol
 
         # Sample resets report the symbols of queued grants that they flushed.
@@ -735,7 +745,7 @@ class Run:
         """Window in which the symbol's buffer half counts as free."""
         grant = symbol.grant
         span = grant.span()
-        start_time = self.time_of(symbol.start, grant.space)
+        start_time = self.time_of(symbol.start, symbol.space)
         written = symbol.release[0] + LATENCY_FLOOR - FIFO_AHEAD
 
         # A symbol sent past its last HALF_LEFT samples is read at the sample
@@ -753,15 +763,44 @@ class Run:
         raise ScenarioError(f"{self.name}: buffer half of symbol {symbol.index} of grant "
                             f"at {grant.tx_count} has no known release")
 
-    def check_count_sets(self, symbol, exam_early, decided):
-        """No COUNT_SET while the walker or the datapath holds the symbol."""
+    def count_space(self, symbol, exam_early, decided):
+        """Count space in which the symbol is sent. A COUNT_SET that moves the
+        counter back between the symbol's release and its start holds it at
+        the FIFO head for its count in the new space. Any other COUNT_SET
+        while the walker or the datapath holds the symbol is refused."""
         grant = symbol.grant
+        symbol.space = grant.space
+        symbol.send_early = self.time_of(symbol.start, grant.space)
         if decided is None:
-            decided = self.time_of(symbol.start, grant.space) + grant.span()
+            decided = symbol.send_early + grant.span()
         for early, late, space in self.count_sets:
-            if space > grant.space and early < decided + MARGIN and late > exam_early - MARGIN:
-                raise ScenarioError(f"{self.name}: COUNT_SET while symbol {symbol.index} of grant "
-                                    f"at {grant.tx_count} is in flight")
+            if space <= symbol.space or early >= decided + MARGIN or late <= exam_early - MARGIN:
+                continue
+            start_time = self.time_of(symbol.start, symbol.space)
+            moved = self.time_of(symbol.start, space)
+            if (symbol.release is not None and symbol.release[1] + MARGIN < early
+                    and late + MARGIN < start_time and moved > start_time):
+                symbol.space = space
+                symbol.send_early = moved - (self.space_time[space] - early)
+                decided = moved + grant.span()
+                continue
+            raise ScenarioError(f"{self.name}: COUNT_SET while symbol {symbol.index} of grant "
+                                f"at {grant.tx_count} is in flight")
+
+    def report_latency(self, symbol, previous):
+        """Latency field of the SYMBOL_REPORT, from the earliest FIFO write of
+        the first prefix sample. Right behind a symbol of its burst that
+        sample waits for room until FIFO_AHEAD samples before its start."""
+        written = symbol.release[0] + LATENCY_FLOOR
+        if (previous is not None and previous.fate in ("sent", "underrun") and previous.space == symbol.space
+                and signed32(symbol.start - previous.start) <= previous.grant.span()):
+            written = max(written, symbol.send_early - FIFO_AHEAD)
+        cycles = (written - symbol.release[1] - MARGIN) / CYCLE
+        if cycles > LATENCY_FULL:
+            symbol.full_latency = True
+        elif cycles > LATENCY_BOUND and self.report_symbols:
+            raise ScenarioError(f"{self.name}: latency of symbol {symbol.index} of grant at "
+                                f"{symbol.grant.tx_count} is neither within the bound nor saturated")
 
     def data_positions(self, grant, symbol):
         position = symbol.position
@@ -795,7 +834,7 @@ class Run:
                 released = [s.release for s in symbols if s.release is not None]
                 if released:
                     event.early = max(event.early, max(r[0] for r in released))
-                last = self.time_of(grant.start(grant.symbols - 1), grant.space)
+                last = max(self.time_of(s.start, s.space) for s in symbols)
                 event.late = max(event.late, last + grant.span() + 60)
 
     # ------------------------------------------------------------------------
@@ -827,7 +866,7 @@ class Run:
             if symbol.fate not in ("sent", "underrun"):
                 continue
             grant = symbol.grant
-            origin = self.space_origin[grant.space]
+            origin = self.space_origin[symbol.space]
             offset = (symbol.start - origin) & MASK32
             if offset >= 1 << 31:
                 raise ScenarioError(f"{self.name}: symbol before the origin of its count space")
@@ -838,7 +877,7 @@ class Run:
             if symbol.tail_cut is not None:
                 span = min(span, signed32(symbol.tail_cut - symbol.start) + 1)
             for i in range(span):
-                key = (grant.space, offset + i)
+                key = (symbol.space, offset + i)
                 entry = samples.setdefault(key, {"i": 0, "q": 0, "owner": None, "ignore": False, "sym": False})
                 entry["i"] += int(terms_i[i])
                 entry["q"] += int(terms_q[i])
@@ -878,7 +917,7 @@ class Run:
         previous = None
         burst_index = 0
         for symbol in sent:
-            if previous is not None and previous.grant.space == symbol.grant.space:
+            if previous is not None and previous.space == symbol.space:
                 end = (previous.start + previous.grant.span()) & MASK32
                 gap = signed32(symbol.start - end)
                 burst_index = burst_index + 1 if gap < 0 else 0
@@ -886,7 +925,7 @@ class Run:
                 burst_index = 0
             if burst_index % 2 != symbol.index % 2:
                 raise ScenarioError(f"{self.name}: pilot position differs between grant and burst count")
-            if previous is not None and previous.grant.space == symbol.grant.space:
+            if previous is not None and previous.space == symbol.space:
                 step = signed32(symbol.start - previous.start)
                 if step < 1024 + previous.grant.prefix - 64:
                     raise ScenarioError(f"{self.name}: start step {step} below the minimum")
@@ -1012,7 +1051,8 @@ class Run:
             if self.report_symbols:
                 for symbol in self.symbols:
                     if symbol.fate == "sent":
-                        out.write(f"0{symbol.start & 0xF:x}\n")
+                        flags = REPORT_FULL if symbol.full_latency else 0
+                        out.write(f"{flags | (symbol.start & 0xF):02x}\n")
             out.write(f"{REPORT_END:02x}\n")
 
         with open(os.path.join(folder, "sts.hex"), "w") as out:

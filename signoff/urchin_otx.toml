@@ -103,13 +103,14 @@ reason = "the SRAM Liberty limits address and mask pins to 0.04 ns, which no kit
 # ------------------------------------------------------------------------------
 
 # The design check allows twelve runs in design.json, so the runs that hold
-# the pacing, output path, counter load and write buffer rules are a second
-# bench of the same testbench
+# the pacing, output path, counter load, write buffer and latency field rules
+# are a second bench of the same testbench
 [[extra_bench]]
 top      = "urchin_otx_tb"
 files    = ["tb/urchin_otx_tb.sv"]
 plusargs = ["+test=lead_max", "+test=late_head", "+test=abutting",
-            "+test=bitload_reset", "+test=count_set_core_reset", "+test=count_set_sample_reset"]
+            "+test=bitload_reset", "+test=count_set_core_reset", "+test=count_set_sample_reset",
+            "+test=latency_wrap"]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

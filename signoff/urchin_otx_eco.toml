@@ -129,7 +129,8 @@ reason = "the SRAM Liberty limits address and mask pins to 0.04 ns, which no kit
 top      = "urchin_otx_tb"
 files    = ["build/eco/src/tb/urchin_otx_tb.sv"]
 plusargs = ["+test=lead_max", "+test=late_head", "+test=abutting",
-            "+test=bitload_reset", "+test=count_set_core_reset", "+test=count_set_sample_reset"]
+            "+test=bitload_reset", "+test=count_set_core_reset", "+test=count_set_sample_reset",
+            "+test=latency_wrap"]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

@@ -34,6 +34,7 @@ module urchin_otx_tb;
     localparam logic [3:0] TX_END    = 4'hF;
 
     localparam int LATENCY_BOUND     = 2150;
+    localparam int LATENCY_FULL      = 4095;
     localparam int SYMBOL_CYCLES     = 1024;
     localparam int GRANT_STALL_MIN   = 100;
 
@@ -44,14 +45,14 @@ module urchin_otx_tb;
     //   sts.hex   flags[71:64]   mask[63:32]    value[31:0]
     //   tx.hex    kind[63:60]    length[59:32]  count[31:0]
     //   txd.hex   sym[32]        frac[31:24]    i[23:12]        q[11:0]
-    //   rpt.hex   end[4]         start[3:0]
+    //   rpt.hex   full[5]        end[4]         start[3:0]
     logic [95:0]  ctl_words [CTL_DEPTH];
     logic [127:0] cb_words  [CB_DEPTH];
     logic [95:0]  act_words [ACT_DEPTH];
     logic [71:0]  sts_words [STS_DEPTH];
     logic [63:0]  seg_words [SEG_DEPTH];
     logic [35:0]  txd_words [TXD_DEPTH];
-    logic [4:0]   rpt_words [RPT_DEPTH];
+    logic [5:0]   rpt_words [RPT_DEPTH];
 
     string test_name;
     bit    files_loaded;
@@ -468,10 +469,13 @@ module urchin_otx_tb;
     endtask
 
     // SYMBOL_REPORT words are checked in their own order and give the
-    // figures; every other word is compared in order.
+    // figures; every other word is compared in order. A report whose latency
+    // must saturate stays out of the latency figure.
     task automatic check_status(logic [31:0] word);
         logic [71:0] entry;
+        bit          full;
         if (word[31:28] == 4'h9) begin
+            full = rpt_words[reports_seen][5];
             if (reports_expected < 0)
                 fail($sformatf("SYMBOL_REPORT %08h with CONTROL[0] clear", word));
             if (rpt_words[reports_seen][4])
@@ -482,11 +486,14 @@ module urchin_otx_tb;
             if (int'(word[15:4]) != SYMBOL_CYCLES)
                 fail($sformatf("SYMBOL_REPORT %0d: %0d symbol cycles, expected %0d",
                                reports_seen, word[15:4], SYMBOL_CYCLES));
-            if (int'(word[27:16]) > LATENCY_BOUND)
+            if (full && int'(word[27:16]) != LATENCY_FULL)
+                fail($sformatf("SYMBOL_REPORT %0d: latency %0d cycles, expected the saturated %0d",
+                               reports_seen, word[27:16], LATENCY_FULL));
+            if (!full && int'(word[27:16]) > LATENCY_BOUND)
                 fail($sformatf("SYMBOL_REPORT %0d: latency %0d cycles, bound %0d",
                                reports_seen, word[27:16], LATENCY_BOUND));
             reports_seen++;
-            if (int'(word[27:16]) > latency_max)
+            if (!full && int'(word[27:16]) > latency_max)
                 latency_max = int'(word[27:16]);
             if (int'(word[15:4]) > symbol_cycles_max)
                 symbol_cycles_max = int'(word[15:4]);
