@@ -385,33 +385,64 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# A resized cell that the legalizer took more than 20 um away goes back to
-# its old size, place and orientation, and the new cells around it make
-# room. In run V18 a register of the 64-word line, one size up, moved 430 um
-# to a free row, and its clock leaf read 236 ps of slew at tt against the
-# limit of 150 ps. Returned without its orientation, a cell kept that of the
-# row it had been taken to, and its supply pins missed the rails (first try
-# of run V19, PSM-0069 at finish).
-set drift_limit [expr {20 * [$block getDefUnits]}]
-set returned 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name]} {
-        continue
+# A resized cell that the legalizer took more than 20 um away steps one size
+# back, at its old place and orientation, and the changed cells are
+# legalized again, until each lies within 20 um or has its old size. In run
+# V18 a register of the 64-word line, one size up, moved 430 um to a free
+# row, and its clock leaf read 236 ps of slew at tt against the limit of
+# 150 ps. Sent straight back to its old size, the input buffer of
+# ctl_data[19], sized from buf_4 to buf_16 and moved 24.5 um, left the
+# ctl_ready path 0.114 ns short at ss (run V21). Returned without its
+# orientation, a cell kept that of the row it had been taken to, and its
+# supply pins missed the rails (first try of run V19, PSM-0069 at finish).
+proc smaller_size {cell floor} {
+    if {![regexp {^(.*)_(\d+)$} $cell -> base drive] || ![regexp {^(.*)_(\d+)$} $floor -> floor_base floor_drive]
+            || $base ne $floor_base} {
+        return $floor
     }
-    lassign [dict get $start $name] master x y
-    lassign [$inst getLocation] new_x new_y
-    if {$master eq [[$inst getMaster] getName] || abs($new_x - $x) + abs($new_y - $y) <= $drift_limit} {
-        continue
+    set best $floor
+    set best_size $floor_drive
+    foreach candidate [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $candidate]
+        if {[regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> size] && $size > $best_size && $size < $drive
+                && ![get_property $candidate dont_use]} {
+            set best $name
+            set best_size $size
+        }
     }
-    replace_cell [get_cells [$inst getName]] $master
-    $inst setOrient [dict get $start_orient $name]
-    $inst setLocation $x $y
-    incr returned
+    return $best
 }
-puts "Resized cells returned: $returned"
-set returned_line [figures "Returned"]
-if {$returned > 0} {
+
+set drift_limit  [expr {20 * [$block getDefUnits]}]
+set drift_rounds 4
+set returned 0
+set stepped  0
+for {set round 1} {$round <= $drift_rounds} {incr round} {
+    set moves 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            continue
+        }
+        lassign [dict get $start $name] master x y
+        lassign [$inst getLocation] new_x new_y
+        if {$master eq [[$inst getMaster] getName] || abs($new_x - $x) + abs($new_y - $y) <= $drift_limit} {
+            continue
+        }
+        set size [expr {$round == $drift_rounds ? $master : [smaller_size [[$inst getMaster] getName] $master]}]
+        replace_cell [get_cells [$inst getName]] $size
+        $inst setOrient [dict get $start_orient $name]
+        $inst setLocation $x $y
+        if {$size eq $master} {
+            incr returned
+        } else {
+            incr stepped
+        }
+        incr moves
+    }
+    if {$moves == 0} {
+        break
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
@@ -424,6 +455,8 @@ if {$returned > 0} {
         $inst setPlacementStatus PLACED
     }
 }
+puts "Resized cells stepped back: $stepped, returned: $returned"
+set returned_line [figures "Returned"]
 
 # A leaf copy that the legalizer took far from its buffer would load the
 # parent with a long wire, so its flops go back to the buffer. Run V14 kept
