@@ -321,9 +321,10 @@ module tx_window #(
         end
     end
 
-    // The count is 16 bits, so a symbol held at the FIFO head past a
-    // COUNT_SET that moves the counter back would wrap its age. Each half
-    // notes once its age passes 4,095 cycles, the field's limit.
+    // The count is 16 bits, so a symbol that waits behind one held at the
+    // FIFO head past a COUNT_SET that moves the counter back would wrap its
+    // age. Each half notes when its age reaches 4,096 cycles, by which time
+    // the field has saturated.
     logic [1:0] half_aged;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
