@@ -244,11 +244,22 @@ is the top-level testbench run ``+test=NAME``.
        resets of one and two cycles in each walker state and against a core
        reset, bursts, held and underrun symbols and the gate in reset and
        test mode. It found the latency figures of specification 2.9 stale
-       (now 2,085 to 2,098 cycles, 52 cycles of margin), and that the
-       latency field wraps at 65,536 cycles before it saturates, so an
-       interval of 66,562 to 69,631 cycles after a COUNT_SET that moves the
-       counter back by some 45,000 samples reads below 4,095. That wrap is
-       not mended.
+       (now 2,085 to 2,098 cycles, 52 cycles of margin) and the wrap of S9.
      - bench:sample_reset_pair and make symbol_latency, each failing on the
-       RTL of commit 08c18c7 and passing on commit 07355e5; the wrap has no
-       test.
+       RTL of commit 08c18c7 and passing on commit 07355e5.
+   * - S9
+     - After the mending of S8: the latency field is formed in a 16-bit
+       count of core cycles, so it wraps before it saturates. In a burst of
+       two symbols whose first symbol is held at the FIFO head after a
+       COUNT_SET of the count less 44,043 samples, the second symbol waits
+       about 66,600 cycles and its SYMBOL_REPORT reads 1,073.
+     - low
+     - Each output-buffer half notes when the age of its symbol reaches
+       4,096 cycles, and the field of that half's symbol then reads 4,095
+       (interface 4). A review of the change worked intervals round 4,095,
+       65,536 and 131,072 cycles in both halves, an accept in the cycle in
+       which the flag would be set, a half idle for 65,000 cycles, the clock
+       gate, sample and core resets with the flags set, and a late drop of
+       the held symbol, and found no fault.
+     - bench:latency_wrap (the second bench), failing on the RTL of commit
+       4783fab and passing on commit 315eca5.

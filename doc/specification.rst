@@ -592,7 +592,8 @@ pacing, the output path, the counter load and the write buffers (design
 review S7) is such a change, in commits ca316e3 and 3c2a4bb, on the same
 outline, and so is the mending of a lost sample reset and of the latency
 field, with the parser's clock gate enable split for timing (design review
-S8, commits 07355e5 and 869773c). Each stays bit-exact with the reference
+S8, commits 07355e5 and 869773c), and the saturation of that field for
+waits past 65,535 cycles (design review S9, commit 315eca5). Each stays bit-exact with the reference
 model and keeps the throughput and the latency bound. Only the rounding
 change of section 8 is a patch, applied by make to a copy of the RTL, with
 its own sign-off configuration.
