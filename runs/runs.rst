@@ -958,3 +958,43 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 130
      - 66,063
      - v20_layout.rst
+   * - X35
+     - b9180ce (dropped)
+     - first route repair pass on V20's extracted route at three threads, with resized cells on nets whose guide leaves their pins by over 100 um returned: 31 returned, mostly buffers of long output-buffer nets
+     - +0.174 (extraction)
+     - n/a
+     - +0.054
+     - 186
+     - n/a
+     - n/a
+     - v21_layout.rst
+   * - X36
+     - 5611dd0
+     - first route repair pass on V20's extracted route at three threads, wires kept until the incremental global route: 0 nets of resized cells routed round full gcells, 22 with the wires taken out first
+     - +0.174 (extraction)
+     - n/a
+     - +0.054
+     - 186
+     - n/a
+     - n/a
+     - v21_layout.rst
+   * - X37
+     - 8efd05a
+     - final route repair pass on the first try of V21 at two threads, drifted cells stepped back one size at a time: input buffers of ctl_data[19] and [26] keep buf_8, setup after the returns +0.228 ns (-0.120 ns before)
+     - +0.228 (extraction)
+     - n/a
+     - +0.050
+     - 154
+     - n/a
+     - n/a
+     - v21_layout.rst
+   * - V21
+     - 8efd05a
+     - make all eco eco_views eco_gds at eleven threads in a fresh clone from an empty folder: first try of b9180ce (route repair of 5611dd0) stopped in the ECO after its final repair pass left ctl_ready 0.114 ns short, continued from the route repair at 8efd05a; base SIGNOFF OPEN on the routing, antenna, DRC, LVS and electrical rows, setup, hold and clock pin slew met, slew pins 45, 1 and 0 at ss, tt and ff; rounding revision made on it
+     - +0.242 (sign-off)
+     - 0.0
+     - +0.045 (sign-off)
+     - 154
+     - 109
+     - 66,439
+     - v21_layout.rst

@@ -9,50 +9,53 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Routed layout, run V20](runs/routed.png)
+![Routed layout, run V21](runs/routed.png)
 
-The block is not signed off. Its RTL was changed twice after the freeze:
-the repair of seven faults in symbol pacing, the output path, the counter
-load and the write buffers (design review S7), and the mending of a lost
-sample reset and of the SYMBOL_REPORT latency field, with the parser's
-clock gate enable split for timing (design review S8). Run V20 laid out
-the base again (`make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=11` of commit
-b40f024) and made the rounding revision on it. Setup at every corner and
-the clock pin slew limit are met in both revisions. Both sign-off runs end
+The block is not signed off. Its RTL was changed three times after the
+freeze: the repair of seven faults in symbol pacing, the output path, the
+counter load and the write buffers (design review S7), the mending of a
+lost sample reset and of the SYMBOL_REPORT latency field, with the parser's
+clock gate enable split for timing (design review S8), and the saturation
+of that field for waits past 65,535 cycles (design review S9). Run V21 laid
+out the base again (`make all eco eco_views eco_gds ROUTE_WITH_VIOLATIONS=1
+THREADS=11` of commit 8efd05a, then both sign-off runs and the checks) and
+made the rounding revision on it. Setup and hold at every corner and the
+clock pin slew limit are met in both revisions. Both sign-off runs end
 SIGNOFF OPEN on the rows of signoff/pending alone: the global route still
 overflows, the route keeps router, DRC, LVS and antenna violations, and
-pins of the IFFT's twiddle ROM nets are over the slew limit. The views
+some pins are over the slew limit, fewer than in any earlier run. The views
 serve the chip's floorplan and early timing, not its sign-off. Release 1.0
 (tag v1.0) is the build of run V1.
 
 ## Targets
 
-The table gives each target of the specification against run V20 and its
+The table gives each target of the specification against run V21 and its
 rounding revision. Runs are listed in runs/runs.rst, and the layout of
-design review S8 with the mending of run V19's misses is recorded in
-runs/v20_layout.rst. The figures come from commit b40f024, whose flow and
-RTL files are those of the present commit.
+design review S9 with the mending of run V20's slew misses is recorded in
+runs/v21_layout.rst. The figures come from commit 8efd05a. The present
+commit differs from it in one comment of rtl/tx_window.sv, the documents
+and the records.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
 | Throughput, symbol_cycles | at most 1,024 | 1,024 | 1,024 | met |
 | Latency, latency_cycles | at most 2,150 | 2,088 (run workload), 2,098 at most over the runs | 2,088 | met |
-| Bench runs | all pass | 12 of 12 on RTL and 24 of 24 gate-level; the six fault runs of the second bench pass on RTL only | 12 of 12 on RTL, 24 of 24 gate-level | met |
-| Coverage | 90% lines and branches | 96.6% lines, 93.9% branches | 96.7% lines, 93.9% branches | met |
+| Bench runs | all pass | 12 of 12 on RTL and 24 of 24 gate-level; the seven fault runs of the second bench pass on RTL only | 12 of 12 on RTL, 24 of 24 gate-level | met |
+| Coverage | 90% lines and branches | 96.7% lines, 93.9% branches | 96.7% lines, 93.9% branches | met |
 | Mutants | 26 of 30 ('all'), 14 of 20 (control) | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | met |
-| Cells | about 40,000, planned 80,000 in the limits | 55,027 synthesized, 51,623 logic cells | 55,262 synthesized, 51,861 logic cells | met (size check) |
+| Cells | about 40,000, planned 80,000 in the limits | 55,147 synthesized, 51,737 logic cells | 55,382 synthesized, 51,975 logic cells | met (size check) |
 | Outline | 2,514.36 x 1,797.92 um frozen | 4,520,618 um2 | frozen equal to the base | met |
-| Utilization | 46% at RTL freeze | 50.4% placed by the floorplan check (43% to 60% allowed) | the base's | met (floorplan check) |
-| Global-route overflow | zero | 186 edges with the clock trees | the base's route | open, three attempts missed |
-| Routing, DRC, LVS, antennas | clean | 455 router markers, 130 DRC markers, 13 shorts, 660 antenna nets | 385 router markers, 98 DRC markers, 6 shorts, 671 antenna nets | open |
-| Setup at ss 1.60 V 100 C | met | +0.204 ns (func), +2.870 ns (shift) | +0.120 ns (func, product_qi[0] to the half register sum_im_half), +2.871 ns (shift) | met |
-| Hold at ss, tt and ff | met | +0.281, +0.107, +0.054 ns | +0.271, +0.101, +0.052 ns | met |
-| Slew and capacitance | Liberty and SDC limits | 148 pins over slew at ss, 40 at tt, 15 at ff, one over capacitance | 151 pins over slew at ss, 40 at tt, 15 at ff, one over capacitance | open |
-| Clock pin slew | 150 ps at tt | 129.5 ps | 129.5 ps, the four added registers below it | met |
+| Utilization | 46% at RTL freeze | 50.6% placed by the floorplan check (43% to 60% allowed) | the base's | met (floorplan check) |
+| Global-route overflow | zero | 154 edges with the clock trees | the base's route | open, three attempts missed |
+| Routing, DRC, LVS, antennas | clean | 457 router markers, 109 DRC markers, 14 shorts, 656 antenna nets | 411 router markers, 90 DRC markers, 10 shorts, 659 antenna nets | open |
+| Setup at ss 1.60 V 100 C | met | +0.242 ns (func); least setup or recovery slack over both modes (setup_slack_ns) +0.242 ns, +0.641 ns in shift | +0.242 ns (func, the base path); setup_slack_ns +0.242 ns, +0.582 ns in shift | met |
+| Hold at ss, tt and ff | met | +0.114, +0.045, +0.047 ns | +0.114, +0.045, +0.047 ns | met |
+| Slew and capacitance | Liberty and SDC limits | 45 pins over slew at ss, 1 at tt, none at ff, none over capacitance | 47 pins over slew at ss, 1 at tt, none at ff, none over capacitance | open |
+| Clock pin slew | 150 ps at tt | 112.9 ps | 112.9 ps, the four added registers below it | met |
 | SRAM capture lateness | at most 0.10 ns | within the limit at three corners, extracted | clock tree frozen equal to the base | met |
-| Static IR drop | 3% per rail | 0.97% (17.4 mV) at 148.5 mW | 0.97% at 148.7 mW | met |
-| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +7.99 ns, 57.5%, every leaf | +1.01 ns, 59.7%, every leaf, after the change has used it | met on the base, not in the revision |
-| Rounding revision | 200 cells added, 300 moved | | 199 added, 12 of the base's moved and 15 resized | met |
+| Static IR drop | 3% per rail | 0.97% (17.4 mV) at 149.3 mW | 0.97% at 149.5 mW | met |
+| Rounding-change room | 3 ns slack, 60% density, 4 sinks a leaf | +7.71 ns, 59.2%, every leaf | +2.96 ns, 60.6%, every leaf, after the change has used it | met on the base, not in the revision |
+| Rounding revision | 200 cells added, 300 moved | | 199 added, 2 of the base moved (sign-off count), 38 resized by the sizing round | met |
 
 ## Status
 
@@ -72,9 +75,13 @@ sample reset that fell in the walker's RESET_DONE step and was lost, and a
 SYMBOL_REPORT latency 3 cycles short. The bench run sample_reset_pair and
 `make symbol_latency` fail on the RTL before it and pass after it. The same
 change ORs ctl_valid and the status queue's busy term inside the parser's
-clock gate module, for setup, without a change of function.
+clock gate module, for setup, without a change of function. The third
+change (design review S9, commit 315eca5) saturates the latency field of a
+symbol that waits 65,536 cycles or more, which its 16-bit count wrapped.
+The bench run latency_wrap, in the second bench, fails on the RTL before it
+and passes after it.
 
-Closed in run V20: the specification, the reference model and its cases,
+Closed in run V21: the specification, the reference model and its cases,
 the RTL, the self-checking testbench, coverage, mutants, the gating-rule
 check, equivalence of the final netlist to the synthesized one and to the
 RTL, gate-level simulation, crossings, setup and hold in both modes at
@@ -90,38 +97,39 @@ Open, each on a row of signoff/pending with its figure and cause:
 
 | Row | Figure (base) | Cause |
 |---|---|---|
-| global_route_overflow | 186 edges | the parser's pocket under the control pins and the macros' pin edges; three attempts missed |
-| routing | 455 markers, 20 shorts | ten router passes on the overflowing global route: the status queue's cells in the parser's pocket, the keep-out's west edge, the macros' pin edges |
-| drc | 130 markers | the same |
-| lvs | 13 shorts | the status queue's nets in the parser's pocket |
-| antenna | 660 nets | no diode repair on a route that keeps violations |
-| electrical | 148 pins over slew at ss, 40 at tt, 15 at ff, one over capacitance | the twiddle ROM nets in its routing hotspot; no buffers after the route |
+| global_route_overflow | 154 edges | the parser's pocket under the control pins and the macros' pin edges; three attempts missed |
+| routing | 457 markers, 29 shorts | ten router passes on the overflowing global route: the status queue's cells in the parser's pocket, the twiddle ROMs, the macros' pin edges |
+| drc | 109 markers | the same |
+| lvs | 14 shorts | the status queue's nets in the parser's pocket, one twiddle ROM net pair to VDD |
+| antenna | 656 nets | no diode repair on a route that keeps violations |
+| electrical | 45 pins over slew at ss, 1 at tt, none at ff | the output buffer macros' data pins and long nets; no buffers after the route |
 
-Faults and weaknesses found and not mended: the SYMBOL_REPORT latency is
-counted in 16 bits before it saturates, so an interval of 66,562 to 69,631
-cycles, possible only after a COUNT_SET that moves the counter back by
-some 45,000 samples during a burst, reads below 4,095 (design review S8);
-a third OUTPUT_DROP event that meets a busy crossing and a pending one is
+Faults and weaknesses found and not mended: a third OUTPUT_DROP event that meets a busy crossing and a pending one is
 lost without a LOST count (runs/v18_fault_repair.rst); the review's case of
-single-symbol grants in one burst has no bench run. The six fault runs of
-the second bench are not simulated on the netlists, because design.json
-holds twelve runs at most. The electrical row is worse than run V19's
-(106, 19 and no pins over slew at ss, tt and ff), on the same twiddle ROM
-nets, and hold at tt is 12 ps lower (+0.107 ns); no change was tried for
-either.
+single-symbol grants in one burst has no bench run. The seven fault runs
+of the second bench are not simulated on the netlists, because design.json
+holds twelve runs at most, and `signoff run --only bench` does not run
+them (the coverage and mutant checks do). Against run V20, run V21's hold
+is lower at every corner (+0.045 ns at tt against +0.107 ns, on the output
+buffer's write data), and its router shorts (29 against 20), sign-off
+router markers (457 against 455) and LVS shorts (14 against 13) are more,
+17 of the met1 shorts lying in the twiddle ROMs whose nets the repair now
+routes within their box. No change was tried for these.
 
-The rounding revision (eco/) was made again on the base of run V20: 199
+The rounding revision (eco/) was made again on the base of run V21: 199
 cells added and 334 nets routed again, its four new registers on the
-leaves whose buffers lie nearest, then its cells and the base cells that
-drive their nets sized in two rounds on the route's extraction (85 and 6
-cells) with the changed nets routed again after each. Its netlist is proved
-equal to the patched RTL's, its frozen comparison against the base passes
-(6 of 6: ports, pins, pin order, outline and clock tree), and its benches,
-coverage and mutants pass. Its sign-off run ends SIGNOFF OPEN on the same
-rows as the base's, with setup (+0.120 ns at ss, the half register) and
+leaves whose buffers lie nearest (12.6 to 32.2 um away), then its cells and
+the base cells that drive their nets sized on the route's extraction (38
+cells in the first round, none in the second) with the changed nets routed
+again. Its netlist is proved equal to the patched RTL's, its frozen
+comparison against the base passes (6 of 6: ports, pins, pin order, outline
+and clock tree), and its benches, coverage and mutants pass. Its sign-off
+run ends SIGNOFF OPEN on the same rows as the base's, with setup, hold and
 the clock pin slew met. `make eco_checks` passes: slack at the changed
-registers +0.120 ns, and the room at the output stage after the change
-(+1.01 ns against 3 ns) is recorded, not judged on the revision.
+registers +0.713 ns, and the room at the output stage after the change
+(+2.96 ns against 3 ns, 60.6% density) is recorded, not judged on the
+revision. Its LVS shorts (10) are more than run V20's revision had (6), in
+the parser's pocket.
 
 The flow's history is in runs/runs.rst. Since commit ff1a22f the route
 repair and the rounding ECO route their changed nets in OpenROAD sessions
@@ -133,7 +141,10 @@ after CTS, and the rounding ECO sizes its cells on its route's extraction.
 Since commit 3cc9072 the clock tree stage's repair is legalized round the
 clock cells and sinks, and since commit b40f024 the rounding ECO's new
 registers join the leaf whose buffer lies nearest once they are placed,
-and its cells are sized in two rounds. Standing u_obuf_ram1 in the kit's orientation halved the overflow in runs
+and its cells are sized in two rounds. Since commit 5611dd0 the route
+repair and the rounding ECO keep the changed nets' wires until their
+incremental global route is made, and since commit 8efd05a a resized cell
+that the legalizer takes too far steps back one size at a time. Standing u_obuf_ram1 in the kit's orientation halved the overflow in runs
 X20 and V17 but moved the IFFT's 64-word delay line to the east edge
 (runs/v16_clean_build.rst), and density limits moved the overflow
 elsewhere (runs/x20_obuf_orientation.rst).
@@ -146,7 +157,7 @@ and the `signoff` command, which is the project's sign-off tool.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off checks of the bench, mutants and coverage (with the second bench of six fault runs), the flow through detailed placement, the early constraint check, the floorplan check, the reset and scan simulations, the gating rules, the count crossing test and the symbol latency test |
+| `make ci` | the test command: sign-off checks of the bench, mutants and coverage (with the second bench of seven fault runs), the flow through detailed placement, the early constraint check, the floorplan check, the reset and scan simulations, the gating rules, the count crossing test and the symbol latency test |
 | `make model` | regenerates tests/cases from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage under build/flow |
 | `make cts`, `make clock_report` | clock trees, and their skew and SRAM capture lateness at three corners on placement parasitics |
