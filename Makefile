@@ -3,7 +3,10 @@
 # ============================================================================
 
 FFT_WIDTH ?= 13
-THREADS   ?= 6
+
+# Placement and routing repeat exactly only at one thread count, and the
+# recorded figures were made at eleven
+THREADS   ?= 11
 
 BUILD     := build/flow
 LOGS      := $(BUILD)/logs
@@ -150,9 +153,12 @@ clock_report_routed: $(BUILD)/final.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-# ROUTE_WITH_VIOLATIONS=1 keeps global-route overflow and detailed-route
-# violations, so that a first pass reaches the GDS and sign-off
-ROUTE_WITH_VIOLATIONS ?= 0
+# The route keeps global-route overflow and detailed-route violations, so
+# that the GDS and sign-off are made while they stand as open items. The
+# overflow is checked after the route (final_checks). With
+# ROUTE_WITH_VIOLATIONS=0 the global route stops on the first overflow, and
+# the clock trunks keep their wide rule.
+ROUTE_WITH_VIOLATIONS ?= 1
 export ROUTE_WITH_VIOLATIONS
 
 CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -346,6 +352,7 @@ checks: $(BUILD)/6_detail_place.odb
 # The same on the final database, with its floorplan and the room left for
 # the rounding change at the slow corner's extracted parasitics
 final_checks: $(BUILD)/final.odb
+	python3 scripts/route_overflow.py --log $(LOGS)/8_global_route.log --pending signoff/pending
 	python3 scripts/reset_xcheck.py --database $(BUILD)/final.odb
 	python3 scripts/scan_shift.py --database $(BUILD)/final.odb
 	openroad -python -no_splash scripts/check_floorplan.py --db $(BUILD)/final.odb --config flow/config.mk
@@ -354,14 +361,25 @@ final_checks: $(BUILD)/final.odb
 
 # Both revisions from a clean checkout to the GDS and views, the full
 # sign-off run of each, and the project's own checks on each final
-# database. It takes hours, so it runs outside CI. Every part runs, and the
-# target fails if any did. The checks are called as plain make, not through
-# $(MAKE), so that make -n only prints this recipe and never starts a run.
-signoff: all eco eco_views eco_gds
+# database. It takes hours, so it runs outside CI. The base's sign-off and
+# checks run beside the rounding ECO, and the revision's sign-off follows
+# both. Every part runs, and the target fails if any did. The parts are
+# called as plain make, not through $(MAKE), so that make -n only prints
+# this recipe and never starts a run.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOG  := build/signoff/base_checks.log
+
+signoff: all
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/urchin_otx.toml -j $(THREADS) || status=1; \
-	make final_checks THREADS=$(THREADS) || status=1; \
-	make clock_report_routed THREADS=$(THREADS) || status=1; \
+	{ status=0; \
+	    signoff run signoff/urchin_otx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	    make final_checks THREADS=$(THREADS) || status=1; \
+	    make clock_report_routed THREADS=$(THREADS) || status=1; \
+	    exit $$status; } > $(SIGNOFF_LOG) 2>&1 & base=$$!; \
+	make eco eco_views eco_gds THREADS=$(THREADS) || status=1; \
+	wait $$base || status=1; \
+	cat $(SIGNOFF_LOG); \
 	signoff run signoff/urchin_otx_eco.toml -j $(THREADS) || status=1; \
 	make eco_checks THREADS=$(THREADS) || status=1; \
 	exit $$status

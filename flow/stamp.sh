@@ -13,10 +13,12 @@ stamp=$1
 key=$2
 shift 2
 
-{ echo "$key"; sha256sum "$@"; } | sha256sum > "$stamp.new"
+# Two makes may judge one stamp at once, so each writes its own new copy
+new="$stamp.new.$$"
+{ echo "$key"; sha256sum "$@"; } | sha256sum > "$new"
 
-if cmp -s "$stamp.new" "$stamp"; then
-    rm "$stamp.new"
+if cmp -s "$new" "$stamp"; then
+    rm "$new"
 else
-    mv "$stamp.new" "$stamp"
+    mv "$new" "$stamp"
 fi
