@@ -4,8 +4,8 @@
 
 FFT_WIDTH ?= 13
 
-# Placement and routing repeat exactly only at one thread count, and the
-# recorded figures were made at eleven
+# A build repeats exactly at a fixed thread count (runs V3 and V16), and
+# the recorded figures were made at eleven
 THREADS   ?= 11
 
 BUILD     := build/flow
