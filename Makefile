@@ -156,8 +156,8 @@ clock_report_routed: $(BUILD)/final.odb
 # The route keeps global-route overflow and detailed-route violations, so
 # that the GDS and sign-off are made while they stand as open items. The
 # overflow is checked after the route (final_checks). With
-# ROUTE_WITH_VIOLATIONS=0 the global route stops on the first overflow, and
-# the clock trunks keep their wide rule.
+# ROUTE_WITH_VIOLATIONS=0 the clock trunks keep their wide rule, and the
+# global route ends in an error while any edge overflows.
 ROUTE_WITH_VIOLATIONS ?= 1
 export ROUTE_WITH_VIOLATIONS
 
