@@ -998,3 +998,23 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 109
      - 66,439
      - v21_layout.rst
+   * - X38
+     - 79d40cc
+     - make signoff with no settings from a clean checkout, at six threads (ROUTE_WITH_VIOLATIONS defaulted to 0): the global route without -allow_congestion took the clock trunks' rule off one net at a time and restarted its iterations (GRT-0273 on 43 nets in 29 minutes); stopped there
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - not run
+     - n/a
+     - v22_make_signoff.rst
+   * - V22
+     - c638897
+     - make signoff with no settings from a clean checkout at eleven threads, status 0: every figure of V21 repeated in both revisions, base and revision SIGNOFF OPEN on the routing, antenna, DRC, LVS and electrical rows with the record check passing, overflow open under global_route_overflow
+     - +0.242 (sign-off)
+     - 0.0
+     - +0.045 (sign-off)
+     - 154
+     - 109
+     - 66,439
+     - v22_make_signoff.rst

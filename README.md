@@ -9,32 +9,34 @@ before it hands 12-bit I/Q samples at 51.2 Msps to the upconverter. The
 block is one flat hard macro in sky130hd with ten SRAM macros, clocked at
 75 MHz (core) and 51.2 MHz (samples).
 
-![Routed layout, run V21](runs/routed.png)
+![Routed layout, run V22](runs/routed.png)
 
 The block is not signed off. Its RTL was changed three times after the
 freeze: the repair of seven faults in symbol pacing, the output path, the
 counter load and the write buffers (design review S7), the mending of a
 lost sample reset and of the SYMBOL_REPORT latency field, with the parser's
 clock gate enable split for timing (design review S8), and the saturation
-of that field for waits past 65,535 cycles (design review S9). Run V21 laid
-out the base again (`make all eco eco_views eco_gds ROUTE_WITH_VIOLATIONS=1
-THREADS=11` of commit 8efd05a, then both sign-off runs and the checks) and
-made the rounding revision on it. Setup and hold at every corner and the
-clock pin slew limit are met in both revisions. Both sign-off runs end
-SIGNOFF OPEN on the rows of signoff/pending alone: the global route still
-overflows, the route keeps router, DRC, LVS and antenna violations, and
-some pins are over the slew limit, fewer than in any earlier run. The views
-serve the chip's floorplan and early timing, not its sign-off. Release 1.0
+of that field for waits past 65,535 cycles (design review S9). Run V22 is
+one `make signoff` of commit c638897 from a clean checkout. It built both
+revisions to their GDS and views, ran both sign-off runs and the project's
+checks, and repeated every figure of run V21. Setup and hold at every
+corner and the clock pin slew limit are met in both revisions. Both
+sign-off runs end SIGNOFF OPEN on the rows of signoff/pending alone: the
+global route still overflows, the route keeps router, DRC, LVS and
+antenna violations, and some pins are over the slew limit, fewer than in
+any earlier run. The views serve the chip's floorplan and early timing, not
+its sign-off. Release 1.0
 (tag v1.0) is the build of run V1.
 
 ## Targets
 
-The table gives each target of the specification against run V21 and its
-rounding revision. Runs are listed in runs/runs.rst, and the layout of
-design review S9 with the mending of run V20's slew misses is recorded in
-runs/v21_layout.rst. The figures come from commit 8efd05a. The present
-commit differs from it in one comment of rtl/tx_window.sv, the documents
-and the records.
+The table gives each target of the specification against run V22 and its
+rounding revision. Runs are listed in runs/runs.rst. The layout of design
+review S9 with the mending of run V20's slew misses is recorded in
+runs/v21_layout.rst, and the run of `make signoff` in
+runs/v22_make_signoff.rst. The figures come from commit c638897. The
+present commit differs from it in two comments of the Makefile and in the
+records.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
@@ -81,7 +83,7 @@ symbol that waits 65,536 cycles or more, which its 16-bit count wrapped.
 The bench run latency_wrap, in the second bench, fails on the RTL before it
 and passes after it.
 
-Closed in run V21: the specification, the reference model and its cases,
+Closed in run V22: the specification, the reference model and its cases,
 the RTL, the self-checking testbench, coverage, mutants, the gating-rule
 check, equivalence of the final netlist to the synthesized one and to the
 RTL, gate-level simulation, crossings, setup and hold in both modes at
@@ -97,7 +99,7 @@ Open, each on a row of signoff/pending with its figure and cause:
 
 | Row | Figure (base) | Cause |
 |---|---|---|
-| global_route_overflow | 154 edges | the parser's pocket under the control pins and the macros' pin edges; three attempts missed |
+| global_route_overflow | 154 edges, read by scripts/route_overflow.py in `make final_checks` | the parser's pocket under the control pins and the macros' pin edges; three attempts missed |
 | routing | 457 markers, 29 shorts | ten router passes on the overflowing global route: the status queue's cells in the parser's pocket, the twiddle ROMs, the macros' pin edges |
 | drc | 109 markers | the same |
 | lvs | 14 shorts | the status queue's nets in the parser's pocket, one twiddle ROM net pair to VDD |
@@ -167,15 +169,15 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make route_repair` | slew, capacitance, setup and hold repair on the routed design's extracted parasitics, with the changed nets routed again in sessions of their own |
 | `make timing_repair` | the final repair pass, sizing and hold repair on the repaired route's extracted parasitics |
 | `make finish`, `make gds`, `make views` | the final database with parasitics, the GDS and the hand-off views |
-| `make all ROUTE_WITH_VIOLATIONS=1` | the same through a global route that overflows, as in runs R1 to V9: the route keeps its overflow and the router's violations |
+| `make all` | every stage of the base to its GDS, views and routed picture. The route keeps its overflow and the router's violations, which stand in signoff/pending; with `ROUTE_WITH_VIOLATIONS=0` the clock trunks keep their wide rule and the global route ends in an error while any edge overflows |
 | `scripts/pin_exit.sh MASTER ORIENT YMOD JOBS` | route test of one turned SRAM's pin edges at 46 x positions (runs A1 to A3); needs build/flow/sram |
 | `make gate_rules` | every clock gate held to the gating rules in five bench runs, with five faults that must fail |
 | `make count_crossing` | the walker against a COUNT_SET whose Gray bits cross in different cycles, forced inside the design in an RTL simulation (14 trials) |
 | `make symbol_latency` | the SYMBOL_REPORT latency of six symbols against the interval counted inside the design, from the scatter's first bin to the first prefix sample's FIFO write, in an RTL simulation |
 | `make checks` | reset and scan simulations on the placed netlist |
-| `make final_checks` | reset and scan simulations, floorplan check and the room for the rounding change on the final database |
+| `make final_checks` | the global route's overflow against zero (open while its row stands in signoff/pending), reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
-| `make signoff ROUTE_WITH_VIOLATIONS=1 THREADS=8` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI (3 hours 29 minutes in run V16 at eight threads, 3 hours 17 minutes in run V18 at twelve; the setting stays until the global route closes) |
+| `make signoff` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI, at eleven threads, the count of the records. The base's sign-off and checks run beside the rounding ECO. It fails if any part fails; a sign-off run that ends SIGNOFF OPEN does not fail it. 4 hours 15 minutes in run V22 |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
 | `make eco_synth`, `make eco_route`, `make eco_size` | synthesis of the revision, the layout ECO on build/flow/final.odb with its route, and the sizing of its cells on that route's extracted parasitics with the changed nets routed again, in two rounds |
 | `make eco`, `make eco_views`, `make eco_gds` | the revision's final database build/eco/final.odb, its views and GDS |
