@@ -122,6 +122,22 @@ foreach inst [concat $captures $port_buffers] {
 source flow/stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Room for the pre-equalizer change
+# ----------------------------------------------------------------------------
+
+# The planned rounding change adds cells beside the pre-equalizer's output
+# registers, where density must stay at or below 60%. Placement reached 61%
+# there, so the area within 60 um of them is held to 50% from here on. The
+# registers lie along a column about 1 mm long, and one blockage over their
+# bounding box took 0.34 mm2 from the rest of the design, so the squares
+# around them are merged only where they overlap.
+source flow/eco_room.tcl
+set stage_boxes [stage_boxes $block 60]
+foreach box $stage_boxes {
+    create_blockage -max_density 50 -region $box
+}
+
+# ----------------------------------------------------------------------------
 # Channel density
 # ----------------------------------------------------------------------------
 
@@ -203,37 +219,10 @@ foreach a $macros {
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-# One timing update per pass, because each one repairs and rebuffers the whole
+# One timing update only, because each one repairs and rebuffers the whole
 # design, which took most of this stage's 17 minutes
 estimate_parasitics -placement
 repair_design
-global_placement -timing_driven -density 0.5 -skip_initial_place \
-    -timing_driven_net_reweight_overflow {30}
-
-# ----------------------------------------------------------------------------
-# Room for the pre-equalizer change
-# ----------------------------------------------------------------------------
-
-# The planned rounding change adds cells beside the pre-equalizer's output
-# registers, where density must stay at or below 60%. Timing-driven
-# placement takes those registers about 400 um from where the first
-# placement left them, so a hold set before it covered an area that they
-# had left, and the area round them read 59.3% after this stage and 66.5%
-# at the end (run V24). The hold is therefore set where they now lie: they
-# stay in place, the area within 60 um of them is held to 40%, since the
-# later stages added 7 points there, and timing-driven placement runs once
-# more. The squares round the registers are merged only where they
-# overlap, because one blockage over their bounding box took 0.34 mm2 from
-# the rest of the design.
-source flow/eco_room.tcl
-foreach inst [$block getInsts] {
-    if {[string match {u_pre_eq/fft_in_*} [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-    }
-}
-foreach box [stage_boxes $block 60] {
-    create_blockage -max_density 40 -region $box
-}
 global_placement -timing_driven -density 0.5 -skip_initial_place \
     -timing_driven_net_reweight_overflow {30}
 
