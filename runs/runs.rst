@@ -1068,3 +1068,33 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 86
      - 66,647
      - v23_late_successor.rst
+   * - X42
+     - 41b9df0
+     - trial on run V24's short repair at four threads: the 39 nets with wires among the 41 in that route's short markers routed again; router markers 439 to 508, met1 shorts in the stage pair 3 twiddle ROM 18 to 65; not in the flow
+     - n/a
+     - n/a
+     - n/a
+     - 212
+     - n/a
+     - n/a
+     - v26_room.rst
+   * - X43
+     - 41b9df0 with the room's hold at 40%
+     - trial on a copy of V24's stages through the power grid at eleven threads: the room's blockages, set after the first placement, held 7% and 27% of cells, because timing-driven placement takes the output registers about 400 um away; room 58.4% after detailed placement against V24's 59.5%; stopped in the clock tree stage
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - v26_room.rst
+   * - V26
+     - 8f8b6cf
+     - make signoff at eleven threads in a fresh clone from an empty folder, the room held where timing-driven placement leaves the output registers; room 32.1%, overflow 107, but sign-off 562 router markers, 72 shorts, 15 LVS shorts, 134 DRC markers against V24's 396, 22, 10 and 86; revision 455 markers, 40 shorts, 12 LVS shorts, room 34.0% after the change; status 2 on the record checks in 4 h 32 min; taken out in commit 9911182
+     - +0.214 (sign-off)
+     - 0.0
+     - +0.049 (sign-off)
+     - 107
+     - 134
+     - 62,452
+     - v26_room.rst

@@ -29,7 +29,10 @@ signoff/pending once their recorded figures are renewed: the global route
 overflows, the route keeps router, DRC, LVS and antenna violations, and
 some pins are over the slew limit. The room left for the rounding change
 is missed on the base (66.5% density against 60%), so `make final_checks`
-and `make eco_checks` fail. The views serve the chip's floorplan and early
+and `make eco_checks` fail. Run V26 held that room where timing-driven
+placement leaves the registers and met it, but its route left 72 router
+shorts and 15 LVS shorts, so that change was taken out again (commit
+9911182). The views serve the chip's floorplan and early
 timing, not its sign-off. Release 1.0
 (tag v1.0) is the build of run V1.
 
@@ -38,9 +41,10 @@ timing, not its sign-off. Release 1.0
 The table gives each target of the specification against run V24 and its
 rounding revision. Runs are listed in runs/runs.rst, and the layout of
 design review S10 with the short repair is recorded in
-runs/v23_late_successor.rst. The figures come from commit 41b9df0, and from
-its sign-off runs with `--record` on V24's build. The present commit
-differs from it in the documents and records alone.
+runs/v23_late_successor.rst, and run V26 in runs/v26_room.rst. The figures
+come from commit 41b9df0, and from its sign-off runs with `--record` on
+V24's build. The present commit has the RTL, flow and configurations of
+commit 41b9df0, and differs from it in the documents and records alone.
 
 | Target | Limit | Base | Rounding revision | Status |
 |---|---|---|---|---|
@@ -120,7 +124,11 @@ The room left for the rounding change has no row, because its check in
 `make final_checks` (scripts/eco_room.tcl) reads no open items: it fails.
 Within 60 um of the pre-equalizer's output registers the base's cells take
 66.5% of the area, against at most 60% (run V22: 59.2%), while the slack
-there is +8.08 ns against at least 3 ns.
+there is +8.08 ns against at least 3 ns. The cause is known: global
+placement holds the area round the registers where its first placement
+leaves them, and timing-driven placement then takes them about 400 um
+away (runs X43 and V26). Held where they end, the area read 32.1% in run
+V26, whose route was worse on the routing, DRC and LVS rows.
 
 Faults and weaknesses found and not mended: a third OUTPUT_DROP event that meets a busy crossing and a pending one is
 lost without a LOST count (runs/v18_fault_repair.rst); the review's case of
@@ -135,7 +143,12 @@ layout's global route overflows on 212 edges against 154, setup at ss is
 +0.140 ns against +0.242 ns, and 60 pins are over the slew limit at ss
 against 45, with 696 antenna nets against 656. Against run V20, the base's
 router shorts are 22 against 20. Padding the status queue's and twiddle
-ROMs' cells added 68 overflowed edges (run X40) and was not kept.
+ROMs' cells added 68 overflowed edges (run X40) and was not kept. A second
+short repair on V24's route raised its markers from 439 to 508 (run X42)
+and is not in the flow. Run V26 (commit 8f8b6cf, `make signoff` from a
+clean checkout) left 72 router shorts, 15 LVS shorts and 134 DRC markers,
+most in the stage pair 3 twiddle ROM and the status queue, and two pins
+over capacitance. Why its ROM route was worse than V24's was not found.
 
 The rounding revision (eco/) was made again on the base of run V24: 199
 cells added and 333 nets routed again, its four new registers on the
@@ -198,7 +211,7 @@ and the `signoff` command, which is the project's sign-off tool.
 | `make checks` | reset and scan simulations on the placed netlist |
 | `make final_checks` | the global route's overflow against zero (open while its row stands in signoff/pending), reset and scan simulations, floorplan check and the room for the rounding change on the final database |
 | `signoff run signoff/urchin_otx.toml` | the full sign-off run on the final database and GDS (about 30 minutes) |
-| `make signoff` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI, at eleven threads, the count of the records. The base's sign-off and checks run beside the rounding ECO. It fails if any part fails; a sign-off run that ends SIGNOFF OPEN does not fail it. 4 hours 6 minutes in run V23, which ended with status 2 and had no short repair stage (11 minutes in run V24) |
+| `make signoff` | both revisions from a clean checkout, their full sign-off runs and the checks on each final database, outside CI, at eleven threads, the count of the records. The base's sign-off and checks run beside the rounding ECO. It fails if any part fails; a sign-off run that ends SIGNOFF OPEN does not fail it. 4 hours 32 minutes in run V26, of commit 8f8b6cf, with the short repair stage |
 | `make eco_rtl`, `make eco_test` | the rounding revision's patched sources and cases under build/eco/src, and its tests: the rounding rule against model and RTL, then the base's benches |
 | `make eco_synth`, `make eco_route`, `make eco_size` | synthesis of the revision, the layout ECO on build/flow/final.odb with its route, and the sizing of its cells on that route's extracted parasitics with the changed nets routed again, in two rounds |
 | `make eco`, `make eco_views`, `make eco_gds` | the revision's final database build/eco/final.odb, its views and GDS |
