@@ -1098,3 +1098,13 @@ the stage says otherwise. Cell counts exclude taps and fill.
      - 134
      - 62,452
      - v26_room.rst
+   * - X44
+     - 8f8b6cf with holds over the twiddle ROMs
+     - trial at eight threads on a copy of V26's stages through the power grid: 50% holds over the four twiddle ROMs' central boxes; global route 143 edges, tenth router pass 616 violations, 104 met1 shorts (85 in the status queue, 4 in stage pair 3); stopped after the detailed route
+     - +0.01 (global route)
+     - n/a
+     - n/a
+     - 143
+     - n/a
+     - n/a
+     - v26_room.rst

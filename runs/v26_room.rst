@@ -1,10 +1,10 @@
 .. ============================================================================
-.. v26_room.rst    Runs X42, X43 and V26: rounding room, second short pass
+.. v26_room.rst    Runs X42 to X44 and V26: rounding room, shorts
 .. ============================================================================
 
-=======================================================
-Runs X42, X43 and V26: the room for the rounding change
-=======================================================
+===========================================================
+Runs X42 to X44 and V26: the room for the rounding change
+===========================================================
 
 1 Room at the output stage
 ==========================
@@ -146,13 +146,42 @@ the stage pair 3 twiddle ROM rose from 18 to 65. The ROM patch does not
 clear on a second fresh route of its nets, so the second pass is not in
 the flow.
 
-4 Results and what was not done
+4 Where the ROM's shorts come from
+==================================
+
+Run X44 is commit 8f8b6cf with a further 50% hold over each twiddle ROM's
+central box (its cells' 10% to 90% spread, 10 um wider), set with the
+room's hold, at eight threads on a copy of V26's stages through the power
+grid. The ROMs moved about 30 um in the second placement, and the stage
+pair 3 ROM's box fell from 68% to 64% full. Its global route overflowed on
+143 edges, with +0.01 ns of setup after its repair, and it was run through
+the detailed route only. The short markers after the tenth router pass
+compare as follows.
+
+==========================================  =======  =======  =======
+After the tenth router pass                 V24      V26      X44
+==========================================  =======  =======  =======
+Router violations                           566      610      616
+met1 shorts                                 54       92       104
+met1 shorts in the status queue             30       74       85
+met1 shorts in stage pair 3                 4        18       4
+==========================================  =======  =======  =======
+
+Stage pair 3 leaves few met1 shorts after the tenth pass in every run.
+The patch of shorts in its twiddle ROM comes from the first repair pass's
+route: 120 met1 shorts in stage pair 3 after it in V26 and 163 in V24,
+where 130 of the 558 nets that the pass routed again (132 in V24) belong
+to that ROM. The status queue's shorts, on the other hand, come from the
+detailed route itself and rose with each of the two changes.
+
+5 Results and what was not done
 ===============================
 
 V26 met the room at the output stage, cut the global-route overflow to
 107 edges and improved setup in the functional mode, slew pins at ss,
-antenna nets, clock pin slew and power, but its route left 72 router shorts and 15 LVS shorts against
-V24's 22 and 10, and 134 DRC markers against 86. A change may not make a
+antenna nets, clock pin slew and power, but its route left 72 router
+shorts and 15 LVS shorts against V24's 22 and 10, and 134 DRC markers
+against 86. A change may not make a
 listed miss worse, so commit 9911182 takes commit 8f8b6cf out again, and
 the flow is again that of commit 41b9df0, whose base is V24.
 
@@ -161,8 +190,10 @@ Not done or not met:
 - The room at the output stage stays at 66.5% on V24's base, and its check
   fails. Its cause is known: the hold is set where the first placement
   leaves the registers.
-- Why the stage pair 3 ROM's route was worse in V26 than in V24 was not
-  found.
+- The first repair pass's route makes the stage pair 3 ROM's shorts (18
+  after the detailed route, 120 after that route in V26). This was found
+  and not mended. Why the status queue's shorts rose in V26 and X44 was not found.
+- X44 was not taken past the detailed route.
 - V26's two capacitance misses and its two slew pins at tt were not
   mended, and its setup in the shift mode (+0.331 ns) is less than V24's
   (+0.536 ns).
