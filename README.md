@@ -148,7 +148,10 @@ short repair on V24's route raised its markers from 439 to 508 (run X42)
 and is not in the flow. Run V26 (commit 8f8b6cf, `make signoff` from a
 clean checkout) left 72 router shorts, 15 LVS shorts and 134 DRC markers,
 most in the stage pair 3 twiddle ROM and the status queue, and two pins
-over capacitance. Why its ROM route was worse than V24's was not found.
+over capacitance. The stage pair 3 ROM leaves 4 to 18 met1 shorts after the
+detailed route in runs V24, V26 and X44, and its patch of shorts comes
+from the first repair pass's route of its resized cells' nets
+(runs/v26_room.rst). This is not mended.
 
 The rounding revision (eco/) was made again on the base of run V24: 199
 cells added and 333 nets routed again, its four new registers on the
